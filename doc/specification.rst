@@ -1,0 +1,648 @@
+Darwen-BEM specification
+========================
+
+Darwen-BEM plays up to eight terminals' TDMA return-link bursts at once into one
+composite baseband stream at 127.5 MS/s. Each burst has its own delay, Doppler
+frequency and rate, clock drift and power, and the emulator follows the hub's
+closed-loop timing and power corrections. The block sits in the hub tester's
+baseband ASIC and is built on IHP SG13G2 as one top level (``darwen_bem``) and
+four hardened copies of one carrier partition (``bem_carrier``).
+
+This document is the plan: it states the function bit-accurately enough for the
+reference model and the testbench, and it carries the floorplan, clocking and the
+budgets derived from the specification's limits. Ports and registers are in the
+interface description (*Darwen-BEM interface*). Review results are kept in
+*Darwen-BEM design review*.
+
+Overview
+--------
+
+A superframe is a fixed number of samples (``SF_LEN``) between two strobes of the
+network clock reference. The burst time plan lists the bursts of one superframe,
+each with its terminal, carrier, waveform and nominal start. The scheduler walks
+the plan a fixed look-ahead before each entry's nominal start, adds the
+terminal's timing offset, sorts the bursts by their actual start, and hands each
+one to a free lane of its carrier shortly before it starts. Each carrier
+partition has ``LANES`` lanes (2 in this build). A lane reads the burst waveform
+from its own copy of the library, resamples it with a cubic Farrow interpolator,
+rotates it with an NCO and scales it. The partition adds its lanes, and the
+combiner adds the four carriers and drives the DAC stream.
+
+.. list-table:: Main figures
+   :header-rows: 1
+
+   * - item
+     - value
+   * - sample clock ``clk_sample``
+     - 127.5 MHz (7.843 ns)
+   * - fabric clock ``clk_fabric``
+     - 62.5 MHz (16 ns), asynchronous to ``clk_sample``
+   * - carriers, lanes per carrier
+     - 4, ``LANES`` = 2 (range 1 to 3)
+   * - terminals
+     - 256
+   * - plan entries
+     - 256 (512 words)
+   * - waveform library
+     - 1,024 stored samples, two samples per symbol, 16+16 bit
+   * - terminal delay
+     - 0 to 1023 31/32 output samples, in 1/32 sample steps
+   * - burst length
+     - 8 to 4,095 output samples
+   * - scheduled start to first sample at ``dac_*``
+     - 24 cycles, identical for every burst
+   * - waveform address to sample at the interpolator
+     - 3 cycles
+
+Time
+----
+
+``bem_timebase`` holds a 32-bit local time counter that increments every
+``clk_sample`` cycle from zero after the sample reset and never jumps. Lanes,
+descriptors and lane-busy bookkeeping all use local time. Network time is local
+time plus ``NET_OFFSET``.
+
+When ``ncr_sf_strobe`` is high in a cycle, ``ncr_time`` is the network time of
+that cycle and marks a superframe boundary. The time base then sets
+``NET_OFFSET = ncr_time - local_time`` for that cycle. If a strobe has been seen
+before and the new offset differs from the old one, ``SLIP_COUNT`` increments.
+Bursts that are already sorted, queued or playing keep their local start times,
+so a slip never moves or breaks them. Later walks use the new offset.
+
+The time base also predicts the next boundary as ``B = ncr_time + SF_LEN`` in
+network time. Inside each partition a copy of the local time is kept that equals
+the top's local time in every cycle. The top sends it one cycle early, so the
+partition's input register adds no latency.
+
+In the rest of this document, "the cycle at network time X" is the clock cycle in
+which network time reads X. All arithmetic on times is modulo 2^32 (2^24 inside
+the partitions), and comparisons are on the signed difference.
+
+Burst time plan
+---------------
+
+The plan SRAM (512x32) holds 256 entries of two words. Entry ``e`` is at words
+``2e`` and ``2e+1``.
+
+.. list-table:: Plan entry
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - P0
+     - 23:0
+     - ``offset``, nominal start in samples after the superframe boundary
+   * - P0
+     - 31:24
+     - ``terminal``
+   * - P1
+     - 9:0
+     - ``base``, first stored sample of the waveform
+   * - P1
+     - 21:10
+     - ``length`` N, output samples (8 to 4,095)
+   * - P1
+     - 23:22
+     - ``carrier``
+   * - P1
+     - 24
+     - ``contention``, the burst is in a contention slot
+   * - P1
+     - 25
+     - ``valid``; an entry with 0 is skipped
+   * - P1
+     - 30:26
+     - reserved, written as 0
+   * - P1
+     - 31
+     - ``last``; the walk ends after this entry
+
+Entries are listed in nondecreasing ``offset``. The walk of a superframe starts
+at entry 0 and ends after the entry marked ``last`` or after entry 255.
+
+Walk and cut-off
+~~~~~~~~~~~~~~~~
+
+With ``CTRL.RUN`` set and at least one strobe seen, the walk of the superframe
+whose boundary is B starts in the cycle at network time ``B - WALK_LEAD``, with
+``WALK_LEAD`` = 160 cycles. This is the correction cut-off of that superframe.
+``SF_COUNT`` (8 bits) increments at the end of the cut-off cycle, and from the
+next cycle on it numbers the superframe being walked. The first walked superframe after reset is number 1.
+
+Entry e is processed no earlier than the cycle at network time
+``B + offset - WALK_LEAD``, and at most one entry every four cycles. Before it
+reads the first terminal of a walk, the scheduler waits until no correction
+accepted before the cut-off is still waiting in the correction queue (at most 16
+cycles). If the next cut-off comes before the walk has ended, the rest of the
+old walk is abandoned.
+
+For each valid entry the scheduler reads the terminal's state (folding in any
+due correction, see Terminal unit) and forms:
+
+- the delay D = ``delay`` / 32 output samples;
+- the integer start, D rounded up: ``Di = ceil(D)``, and the remainder
+  ``r = 32 * Di - delay`` (0 to 31, in 1/32 sample);
+- the start in local time ``S = B + offset + Di - NET_OFFSET``;
+- the step ``step = clamp(CARRIER_STEP[c] + drift, 1, 2^20 - 1)``;
+- the frequency ``freq = (CARRIER_FREQ[c] + doppler_freq) mod 2^24``.
+
+The lane starts the burst's position at ``r / 32 * step`` stored samples. Output
+sample m of the burst then stands for continuous time ``S + m`` while the
+waveform's own time is ``S + m - (B + offset + D - NET_OFFSET) = m + r/32``
+output samples, so the burst follows D in the right direction within every
+sample.
+
+Sorting and lane assignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bursts are not handed to lanes in plan order, because a later plan entry with a
+shorter delay can start first. The scheduler keeps a sorted store of 16 bursts,
+ordered by S, shared by all carriers. A walked burst enters the store. If S is
+less than ``ASSIGN_LEAD + 8`` cycles ahead of local time when it would enter,
+it is dropped and ``LATE_COUNT`` increments. If the store is full, the walk
+waits.
+
+The burst at the head of the store is assigned in the cycle in which local time
+reaches ``S - ASSIGN_LEAD``, with ``ASSIGN_LEAD`` = 64 cycles. Because every
+burst with an earlier start was walked at least ``WALK_LEAD - ASSIGN_LEAD``
+cycles before this one could be assigned, assignment happens in start order.
+
+Each lane l of carrier c has ``busy_until[c][l]``, reset to local time. Lane l
+is free for a burst at S when ``busy_until <= S``. The lowest free lane is taken,
+``busy_until`` becomes ``S + N + 1``, ``BURST_COUNT`` increments, and a
+two-word descriptor is sent to the carrier. With no free lane the burst is
+dropped and ``COLLISION_COUNT`` increments. A burst whose entry has
+``contention`` set and whose start is earlier than the ``busy_until`` of any lane
+of its carrier is counted in ``COLLISION_COUNT`` as well, and is played if a
+lane is free.
+
+The store holds every burst between its walk and its assignment, which is at
+most ``1024 + WALK_LEAD - ASSIGN_LEAD`` = 1,120 cycles. The plan must therefore
+not start more than 16 bursts, over all carriers, within any 1,120 samples. A
+plan that does is still handled (the walk waits), but bursts whose start comes
+too close are counted as late.
+
+Lane-busy gap
+~~~~~~~~~~~~~
+
+A burst with start S and length N reads its bank pair at S+1 and S+2 (window
+fill) and at most one bank at each cycle S+2+m for m = 1 to N-1. Its last read is
+at S+N+1. The next burst on the same lane fills at S'+1 and S'+2, so it may start
+at ``S' = S + N + 1`` at the earliest. This is the lane-busy gap of one cycle
+after the last output slot. With it, no bank ever gets two reads in one cycle.
+
+Descriptor
+~~~~~~~~~~
+
+.. list-table:: Descriptor, two 64-bit words
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - W0
+     - 23:0
+     - start S, local time (low 24 bits)
+   * - W0
+     - 35:24
+     - length N
+   * - W0
+     - 45:36
+     - base
+   * - W0
+     - 50:46
+     - remainder r
+   * - W0
+     - 62:51
+     - gain (12-bit, unsigned)
+   * - W0
+     - 63
+     - reserved, 0
+   * - W1
+     - 19:0
+     - step (u0.20)
+   * - W1
+     - 43:20
+     - freq (s24)
+   * - W1
+     - 59:44
+     - Doppler rate (s16)
+   * - W1
+     - 63:60
+     - reserved, 0
+
+Terminal unit
+-------------
+
+``bem_terminal`` holds 128 bits for each of the 256 terminals, split over the
+two 256x64 macros at the terminal's address.
+
+.. list-table:: Terminal entry
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - T0
+     - 14:0
+     - ``delay``, u10.5 output samples
+   * - T0
+     - 30:15
+     - ``drift``, s16 added to the carrier's step (units of 2^-20 stored sample)
+   * - T0
+     - 42:31
+     - ``gain``, u12
+   * - T0
+     - 54:43
+     - pending timing change, s12 in 1/32 sample
+   * - T0
+     - 55
+     - pending timing valid
+   * - T0
+     - 56
+     - pending power valid
+   * - T0
+     - 63:57
+     - reserved, 0
+   * - T1
+     - 23:0
+     - ``doppler_freq``, s24 (2^-24 cycle per sample)
+   * - T1
+     - 39:24
+     - ``doppler_rate``, s16 (2^-32 cycle per sample per sample)
+   * - T1
+     - 47:40
+     - pending power change, s8 in gain steps
+   * - T1
+     - 55:48
+     - pending tag, the superframe number in which the change applies
+   * - T1
+     - 63:56
+     - reserved, 0
+
+Corrections
+~~~~~~~~~~~
+
+A correction is one 64-bit word on ``corr_data``, taken in a cycle with
+``corr_valid`` and ``corr_ready`` both high.
+
+.. list-table:: Correction word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - terminal
+   * - 8
+     - timing change valid
+   * - 9
+     - power change valid
+   * - 21:10
+     - timing change, s12 in 1/32 sample
+   * - 29:22
+     - power change, s8 in gain steps
+   * - 63:30
+     - reserved, ignored
+
+A correction taken in a cycle in which ``SF_COUNT`` reads k gets the tag k+1.
+A pending change is due when its valid bit is set and its tag differs from
+``SF_COUNT + 1``. Folding a due change sets
+``delay = clamp(delay + timing, 0, 32767)`` and
+``gain = clamp(gain + power, 0, 4095)``, and clears the valid bits.
+
+The scheduler folds a due change at every terminal read of the walk, so a
+correction taken before the cut-off of superframe k+1 applies to every burst of
+that superframe and none before it. A correction is written into the entry by
+read-modify-write. If the entry already holds a due change, that change is
+folded into the state in the same write, and the new change is stored with its
+own tag. If the entry holds a change that is not yet due, the new timing and
+power changes are added to it (each clamped to its field), and each valid bit is
+the OR of the two. So with two corrections A (taken in superframe 10) and B
+(taken during the walk of 11, after the cut-off), A applies in 11 and B in 12.
+
+Pending tags are 8 bits. A terminal that gets no plan entry and no correction
+for exactly 256 superframes after a correction would see its change as not due
+for one more superframe. This is accepted.
+
+Correction queue and ``corr_ready``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The terminal macros are single-port, so access runs in a four-cycle frame:
+the scheduler reads and, after a fold, writes back in two slots, and a
+correction or an AHB access to the terminal window uses the other two. A
+correction that meets a scheduler access to the same terminal in one frame
+sees the scheduler's written-back value. Corrections wait in a four-entry queue.
+AHB accesses take the slot pair when the queue is less than half full. Outside
+reset, ``corr_ready`` is never low for more than 8 consecutive cycles, and the
+sustained rate is one correction every four cycles. 256 corrections therefore
+take at most 1,024 cycles of a superframe.
+
+Carrier partition
+-----------------
+
+Each ``bem_carrier`` serves one carrier with ``LANES`` lanes. It registers all
+its ports on both sides. Its own time copy drives the lanes.
+
+Descriptor queue
+~~~~~~~~~~~~~~~~
+
+``bem_desc_queue`` is the 64x64 macro, split into ``LANES`` regions of
+``64 / LANES`` words (rounded down to an even number), one FIFO of descriptors
+for each lane, so that one lane's wait never holds up another. The scheduler
+pushes the two words of a descriptor on consecutive cycles. Each lane keeps its
+head descriptor in registers. A descriptor that enters the partition port no
+later than S - 24 starts on time. With ``ASSIGN_LEAD`` = 64 and N >= 8, a lane
+never has more than nine descriptors waiting, below the region's 16.
+
+Lane
+~~~~
+
+A lane starts its head descriptor in the cycle in which the partition's time
+equals S. If the head's start has already passed when it reaches the head, it is
+discarded and reported as late (``LATE_COUNT``). The lane then produces N output
+samples, m = 0 to N-1, as follows. All shifts are arithmetic right shifts
+(floor), ``satN`` clamps to the signed N-bit range, and products are exact.
+
+Position (``bem_wave_fetch``):
+
+- ``P0 = base * 2^20 + floor(r * step / 32)``, ``P(m+1) = (P(m) + step) mod 2^30``
+- ``n = P[29:20]``, ``mu = P[19:8]`` (u12)
+- window ``x(n-1), x(n), x(n+1), x(n+2)``, indices modulo 1024; ``x(k)`` is the
+  lane's stored word k, with I in bits 15:0 and Q in bits 31:16, both signed.
+
+Stored sample k sits in the even bank (k even) or odd bank (k odd) at address
+``k >> 1``. The window is filled by two reads of both banks, and then each new
+sample needs one read of one bank, because the step is below 1.0.
+
+Interpolator (``bem_farrow``), for I and Q alike, in Horner's form of the cubic
+Lagrange interpolator scaled by 6:
+
+- ``d3 = (x(n+2) - x(n-1)) + 3 * (x(n) - x(n+1))``
+- ``d2 = x(n-1) + x(n+1) - 2 * x(n)``
+- ``d1 = 6 * x(n+1) - 2 * x(n-1) - 3 * x(n) - x(n+2)``
+- ``h3 = (d3 * mu) >>> 12``
+- ``a2 = sat20(h3 + 3 * d2)``, ``h2 = (a2 * mu) >>> 12``
+- ``a1 = sat20(h2 + d1)``, ``h1 = (a1 * mu) >>> 12``
+- ``f = sat18((h1 + 6 * x(n)) >>> 2)``
+
+NCO (``bem_nco``):
+
+- phase ``p(0) = 0``, ``p(m+1) = (p(m) + F(m)[31:8]) mod 2^24``
+- frequency ``F(0) = freq * 256``, ``F(m+1) = (F(m) + rate) mod 2^32``, rate
+  sign-extended
+- table ``T[k] = round(2047 * sin(2 * pi * (k + 0.5) / 256))``, k = 0 to 63
+- with ``i = p[23:16]``, ``q = i[7:6]`` and ``k = i[5:0]``:
+  ``sin(i)`` is ``T[k]``, ``T[63-k]``, ``-T[k]``, ``-T[63-k]`` for q = 0 to 3,
+  and ``cos(i) = sin((i + 64) mod 256)``
+
+Mixer (``bem_mixer``), with ``c = cos``, ``s = sin`` and three real multipliers:
+
+- ``k1 = c * (fi + fq)``, ``k2 = fi * (s - c)``, ``k3 = fq * (c + s)``
+- ``mi = sat18((k1 - k3) >>> 11)``, ``mq = sat18((k1 + k2) >>> 11)``
+- ``oi = sat16((mi * gain) >>> 12)``, ``oq = sat16((mq * gain) >>> 12)``
+
+A gain of 2,731 gives unity from stored sample to output, since the
+interpolator's output is 1.5 times the sample.
+
+A valid bit travels with the samples. An invalid lane adds zero. The partition
+output is ``sum_i``, ``sum_q``, the sums of its lanes, 17 bits each at
+``LANES`` = 2 (16 + ceil(log2(LANES)) in general).
+
+Waveform loading
+~~~~~~~~~~~~~~~~
+
+An AHB write to the waveform window goes to every lane's copy in every
+partition. In each lane it waits in a one-entry buffer for a cycle in which the
+lane does not read that bank. Lane reads always win, and a lane reads each bank
+at most every other cycle in steady state, so a write waits at most three
+cycles. A lane that reads a word in the cycle in which a write to it waits reads
+the old value. The host should not rewrite a waveform while a burst plays it;
+the samples that burst then reads may be old or new.
+
+Combiner
+--------
+
+``bem_combiner`` registers the four carrier sums, adds them, shifts the sum
+right by ``CTRL.SHIFT`` (0 to 3), saturates to 16 bits and drives the DAC port
+register: ``dac_i = sat16((sum_i0 + sum_i1 + sum_i2 + sum_i3) >>> SHIFT)``, and
+alike for Q. ``dac_valid`` is high in every cycle outside the sample reset, so
+the stream carries one sample per cycle, 1,000 samples per 1,000 cycles.
+
+Latency
+-------
+
+.. list-table:: Scheduled start to first sample at the DAC port
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - start time reached to first address registered
+     - 1
+   * - address to bank output registered
+     - 2
+   * - bank select to interpolator window
+     - 1
+   * - second fetch to fill the four-sample window
+     - 1
+   * - Farrow coefficients
+     - 2
+   * - Horner steps, three multiplies each followed by an add
+     - 6
+   * - complex mixer
+     - 3
+   * - gain and saturation
+     - 3
+   * - lane sum and partition output register
+     - 1
+   * - combiner input register
+     - 1
+   * - carrier sum and saturation
+     - 2
+   * - DAC port register
+     - 1
+   * - total
+     - 24
+
+Output sample m of a burst with local start S is on ``dac_i`` and ``dac_q`` in
+the cycle at local time ``S + 24 + m``, that is at network time
+``B + offset + ceil(D) + 24 + m``. The latency is the same for every burst, lane
+and carrier and for every remainder r. The 6 cycles left to the specification's
+limit of 30 are kept for second stages on the five chained multipliers and a
+repeater stage across the spine. The address-to-interpolator latency is 3 cycles
+(limit 4): the address registered at cycle t gives the bank output register at
+t+2 and the window at t+3.
+
+Register bridge and resets
+--------------------------
+
+Every AHB access crosses into the sample domain through ``bem_reg_bridge``, a
+four-phase request and acknowledge handshake with the address, direction and
+write data held stable in registers that have no reset. Each request carries a
+toggle tag that the acknowledge echoes, so a late acknowledge never completes a
+newer request. All registers and memories are on ``clk_sample``.
+
+Each domain's reset is synchronized into the other. The crossing of the fabric
+reset into the sample domain asserts and releases synchronously to
+``clk_sample``, so the sample half of the bridge never changes in the middle of a
+strobe to ``bem_regs``.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - event
+     - sample domain
+     - fabric domain (AHB)
+   * - ``rst_sample_n`` low
+     - All sample-domain logic resets: lanes stop, queues and the sorted store
+       empty, counters and registers take their reset values, local time
+       restarts at zero. ``dac_*`` read zero, ``corr_ready`` is low. SRAM
+       contents are kept.
+     - An access waiting for the sample domain ends with ERROR. Every access
+       while the sample domain is in reset ends with ERROR, within 6 fabric
+       cycles of its address phase.
+   * - ``rst_fabric_n`` low
+     - Keeps running. The sample half of the bridge resets once the
+       synchronized fabric reset reaches it. An access that had crossed is
+       either performed whole or not at all.
+     - The AHB side resets, ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY.
+   * - first access after ``rst_sample_n`` rises
+     - Accesses are performed from the third sample cycle after the release.
+     - An access in the first cycles after the release ends with ERROR and has
+       no effect, or with OKAY and is performed exactly once. From 8 fabric
+       cycles after the release every access is performed.
+   * - first access after ``rst_fabric_n`` rises
+     - unchanged
+     - The access waits (``ahb_hreadyout`` low) until the sample half of the
+       bridge is out of reset and idle, then completes with OKAY.
+
+The flip-flops that drive SRAM pins, and the control logic that feeds them, use
+a reset that asserts synchronously, so that a reset never lands inside a
+macro's setup and hold window and never clears an address while a write enable
+stays high. While that reset is asserted every clock gate is held open, so the
+enables see the edges that clear them.
+
+Clocks and power
+----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - ``func`` period
+     - ``shift`` period
+     - uncertainty, hold and setup
+   * - ``clk_sample``
+     - 7.843 ns
+     - 40 ns
+     - 0.05 and 0.235 ns
+   * - ``clk_fabric``
+     - 16 ns
+     - 40 ns
+     - 0.48 and 0.48 ns
+
+Each lane sits behind its own clock gate at its root, enabled while a
+descriptor waits for it, a burst plays, valid samples remain in its pipeline, a
+waveform write waits in its buffers, or the sample reset is asserted. The
+scheduler, terminal unit and combiner have gates of their own. The partition's
+port registers are on its ungated branch. Clock gates are ``sg13g2_slgcp_1`` with
+the test enable on ``scan_en``.
+
+The sample-clock budget from ``clk_sample`` to any sink is 5.1 ns at the slow
+corner, about 2.5 ns at the top and 2.3 ns inside a partition, and the skew over
+every sample-clock sink of both levels, measured flat, is at most 0.7 ns. Each
+SRAM's clock pin and its output registers hang under one parent buffer, with at
+most 0.2 ns of skew among them.
+
+Port budgets count from the mean clock arrival at the port registers. With the
+DAC output budget of 3.5 ns the DAC register's clock-to-output and wire must fit
+in 7.843 - 3.5 - 0.235 = 4.1 ns after that arrival, and ``corr_ready`` in
+3.7 ns. The port registers are placed at their die edge.
+
+Test
+----
+
+Full scan replaces every flip-flop. Each partition has four chains and the top
+has four (three on ``clk_sample``, one on ``clk_fabric``), 20 in all, on
+``scan_in[19:0]`` and ``scan_out[19:0]``; partition k uses bits 4k to 4k+3 and
+the top bits 16 to 19. No chain mixes clocks or levels, and no chain ends on a
+synchronizer's first stage. In ``shift`` both clocks run at 40 ns, ``scan_en``
+and ``test_mode`` are 1, and each internal reset follows its port directly.
+
+Memories
+--------
+
+No macro of 1,024 words or more is used. The usable macro list is written at
+build time from the installed kit, and a check fails if a withdrawn macro is
+found in a netlist or GDS.
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - level
+   * - waveform banks, even and odd, two for each lane
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 16
+     - ``bem_carrier``
+   * - descriptor queue
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 4
+     - ``bem_carrier``
+   * - terminal state
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 2
+     - ``darwen_bem``
+   * - burst time plan
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 1
+     - ``darwen_bem``
+
+Every macro is clocked by ``clk_sample``, ``A_DLY`` is tied to 1, the BIST
+ports are tied off and the bit masks are all ones. Each bank's output is
+registered right at its pins, with no logic in front, because the 512x32 read
+(6.4 to 6.7 ns at the slow corner) leaves about 0.5 ns of the period. The bank
+select follows one cycle later.
+
+Floorplan
+---------
+
+The die is about square. The four partitions sit in a 2x2 array either side of a
+vertical spine. ``u_carrier0`` (lower left) is placed R0, ``u_carrier1`` (upper
+left) MX, ``u_carrier2`` (lower right) MY and ``u_carrier3`` (upper right) R180,
+so every partition's pins, on one long edge, face the spine. The interface pins
+sit at the end of that edge nearest the die centre, so the four carrier sums
+meet in the combiner at the centre of the spine.
+
+.. list-table:: First floorplan
+   :header-rows: 1
+
+   * - block
+     - size
+     - content
+   * - ``bem_carrier``
+     - 1,050 x 1,260 um (1.2:1)
+     - lane 0's banks along the north edge, lane 1's along the south edge, pins
+       facing inward; the 64x64 queue upright along the outer long edge; port
+       registers and lane sum at the pin edge
+   * - spine
+     - about 460 um wide
+     - AHB front end, registers and plan SRAM (upright) at the north; scheduler
+       and time base toward the centre; combiner and clock root at the centre;
+       terminal unit and its two SRAMs, upright, in the south half
+   * - die
+     - about 2,560 x 2,560 um (6.6 mm2)
+     - limit 7 mm2
+
+Utilization is the area of every placed standard cell (fill and decap aside)
+over the core less the macros and their 20 um halos, and the target is 62% in
+each partition. The partition size comes from about 0.55 mm2 of cells after
+repair at 62%, plus 0.37 mm2 of macros and 0.06 mm2 of halos. The horizontal
+channel between stacked partitions is at most 40 um wide.
+
+Partitions route on Metal1 to TopMetal1, with Metal5 straps across their SRAMs
+and supply pins on TopMetal1. The top adds TopMetal2 across the die. The static
+IR drop limit of 3% per rail is shared, 1.5% inside a partition and 1.5% at the
+top.
