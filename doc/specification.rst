@@ -367,7 +367,7 @@ samples, m = 0 to N-1, as follows. All shifts are arithmetic right shifts
 Position (``bem_wave_fetch``):
 
 - ``P0 = base * 2^20 + floor(r * step / 32)``, ``P(m+1) = (P(m) + step) mod 2^30``
-- ``n = P[29:20]``, ``mu = P[19:8]`` (u12)
+- ``n = P[29:20]``, ``mu = P[19:10]`` (u10)
 - window ``x(n-1), x(n), x(n+1), x(n+2)``, indices modulo 1024; ``x(k)`` is the
   lane's stored word k, with I in bits 15:0 and Q in bits 31:16, both signed.
 
@@ -376,22 +376,26 @@ Stored sample k sits in the even bank (k even) or odd bank (k odd) at address
 sample needs one read of one bank, because the step is below 1.0.
 
 Interpolator (``bem_farrow``), for I and Q alike, in Horner's form of the cubic
-Lagrange interpolator scaled by 6:
+Lagrange interpolator scaled by 6. It works on the top 14 bits of each stored
+sample, ``v(k) = x(k) >>> 2``:
 
-- ``d3 = (x(n+2) - x(n-1)) + 3 * (x(n) - x(n+1))``
-- ``d2 = x(n-1) + x(n+1) - 2 * x(n)``
-- ``d1 = 6 * x(n+1) - 2 * x(n-1) - 3 * x(n) - x(n+2)``
-- ``h3 = (d3 * mu) >>> 12``
-- ``a2 = sat20(h3 + 3 * d2)``, ``h2 = (a2 * mu) >>> 12``
-- ``a1 = sat20(h2 + d1)``, ``h1 = (a1 * mu) >>> 12``
-- ``f = sat18((h1 + 6 * x(n)) >>> 2)``
+- ``d3 = (v(n+2) - v(n-1)) + 3 * (v(n) - v(n+1))``
+- ``d2 = v(n-1) + v(n+1) - 2 * v(n)``
+- ``d1 = 6 * v(n+1) - 2 * v(n-1) - 3 * v(n) - v(n+2)``
+- ``h3 = (d3 * mu) >>> 10``
+- ``a2 = sat18(h3 + 3 * d2)``, ``h2 = (a2 * mu) >>> 10``
+- ``a1 = sat18(h2 + d1)``, ``h1 = (a1 * mu) >>> 10``
+- ``f = sat16((h1 + 6 * v(n)) >>> 1)``
+
+``d3`` and ``d1`` fit in 18 bits without saturation. The interpolator's output
+is 0.75 times the interpolated sample.
 
 NCO (``bem_nco``):
 
 - phase ``p(0) = 0``, ``p(m+1) = (p(m) + F(m)[31:8]) mod 2^24``
 - frequency ``F(0) = freq * 256``, ``F(m+1) = (F(m) + rate) mod 2^32``, rate
   sign-extended
-- table ``T[k] = round(2047 * sin(2 * pi * (k + 0.5) / 256))``, k = 0 to 63
+- table ``T[k] = round(1023 * sin(2 * pi * (k + 0.5) / 256))``, k = 0 to 63
 - with ``i = p[23:16]``, ``q = i[7:6]`` and ``k = i[5:0]``:
   ``sin(i)`` is ``T[k]``, ``T[63-k]``, ``-T[k]``, ``-T[63-k]`` for q = 0 to 3,
   and ``cos(i) = sin((i + 64) mod 256)``
@@ -399,11 +403,18 @@ NCO (``bem_nco``):
 Mixer (``bem_mixer``), with ``c = cos``, ``s = sin`` and three real multipliers:
 
 - ``k1 = c * (fi + fq)``, ``k2 = fi * (s - c)``, ``k3 = fq * (c + s)``
-- ``mi = sat18((k1 - k3) >>> 11)``, ``mq = sat18((k1 + k2) >>> 11)``
-- ``oi = sat16((mi * gain) >>> 12)``, ``oq = sat16((mq * gain) >>> 12)``
+- ``mi = sat16((k1 - k3) >>> 10)``, ``mq = sat16((k1 + k2) >>> 10)``
+- ``oi = sat16((mi * gain) >>> 11)``, ``oq = sat16((mq * gain) >>> 11)``
 
 A gain of 2,731 gives unity from stored sample to output, since the
-interpolator's output is 1.5 times the sample.
+interpolator's output is 0.75 times the sample (0.75 x 2,731 / 2,048 = 1.0001).
+
+The widths follow from the cell budget. A lane has 11 multipliers: six of
+18 x 11 bits in the interpolator, three of about 17 x 12 in the mixer and two of
+16 x 13 for the gain. With full 16-bit samples in the interpolator the
+coefficients need 20 bits, and the first synthesis gave 17,600 cells a lane
+against the planned 11,000, which would have pushed the die past 7 mm2 at 62%
+utilization (see runs/synthesis.rst).
 
 A valid bit travels with the samples. An invalid lane adds zero. The partition
 output is ``sum_i``, ``sum_q``, the sums of its lanes, 17 bits each at
