@@ -307,7 +307,12 @@ A correction is one 64-bit word on ``corr_data``, taken in a cycle with
 
 A correction taken in a cycle in which ``SF_COUNT`` reads k gets the tag k+1.
 A pending change is due when its valid bit is set and its tag differs from
-``SF_COUNT + 1``. Folding a due change sets
+``SF_COUNT + 1``. Whether a change is due is judged when the entry is read,
+against ``SF_COUNT`` at that time. For a correction this is its
+read-modify-write, up to 16 cycles after it was taken, so a correction taken
+just before a cut-off to a terminal whose change is pending finds that change
+due (folded) once the cut-off has passed. The bursts of every superframe are the
+same either way; only the stored pending fields differ. Folding a due change sets
 ``delay = clamp(delay + timing, 0, 32767)`` and
 ``gain = clamp(gain + power, 0, 4095)``, and clears the valid bits.
 
@@ -511,7 +516,9 @@ strobe to ``bem_regs``.
        contents are kept.
      - An access waiting for the sample domain ends with ERROR. Every access
        while the sample domain is in reset ends with ERROR, within 6 fabric
-       cycles of its address phase.
+       cycles of its address phase. A memory write that ends with ERROR this
+       way may have been performed before the reset arrived, so the word reads
+       old or new; a register write is undone by the reset itself.
    * - ``rst_fabric_n`` low
      - Keeps running. The sample half of the bridge resets once the
        synchronized fabric reset reaches it. An access that had crossed is

@@ -1,0 +1,172 @@
+# Darwen-BEM build
+# A step is redone when the content of what it reads changes (scripts/stamp.py), not its date.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+THREADS ?= 4
+PYTHON ?= python3
+PYTHON_EXE ?= python3
+BUILD := build
+STAMP := $(PYTHON) scripts/stamp.py
+SIGNOFF ?= signoff
+
+LEVELS := bem_carrier darwen_bem
+BLACKBOXES_darwen_bem := bem_carrier
+CLOCKS_bem_carrier := 'clk_sample'
+CLOCKS_darwen_bem := 'clk_sample', 'clk_fabric'
+
+# Layout stages in order, each run from flow/STAGE.tcl. A new stage is added here by name, and
+# one that writes a view of each corner gets a CORNERS_ entry, so that it runs once for each.
+STAGES ?= floorplan pdn place cts route finish
+STAGES_bem_carrier ?= $(STAGES) abstract
+STAGES_darwen_bem ?= $(STAGES)
+CORNERS_abstract ?= slow typ fast
+ALL_STAGES = $(sort $(STAGES_bem_carrier) $(STAGES_darwen_bem))
+
+# final layout of each level, as the sign-off configurations name it
+FINAL ?= final
+
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+include tools/tools.mk
+
+.PHONY: all macros synth layout check check-withdrawn check-withdrawn-bad check-eq-bad eq bench sim ci clean FORCE
+FORCE:
+
+all: macros synth layout
+
+check: check-withdrawn eq check-eq-bad $(foreach level,$(LEVELS),early-$(level))
+
+# usable and withdrawn memory macros, from the installed kit
+SRAM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+$(BUILD)/macros/stamps/inputs: FORCE
+	@$(STAMP) inputs $@ --glob '$(SRAM_KIT)/*/RM_IHPSG13_*' scripts/usable_macros.py
+
+$(BUILD)/macros/usable.txt: $(BUILD)/macros/stamps/inputs
+	$(PYTHON) scripts/usable_macros.py --kit $(SRAM_KIT) --out $(BUILD)/macros
+	touch $@
+
+macros: $(BUILD)/macros/usable.txt
+
+# synthesis of one level, the partition as a black box at the top
+define synthesis_rules
+$(BUILD)/$(1)/stamps:
+	mkdir -p $$@
+
+$(BUILD)/$(1)/stamps/synth: FORCE $(BUILD)/macros/usable.txt | $(BUILD)/$(1)/stamps
+	$$(file >$$@.recipe,$$(value synthesize) $(BLACKBOXES_$(1)) $$(SYNTH_VERSION))
+	@$$(STAMP) inputs $$@ --text "files: $$(call design_files,$(1))" $$@.recipe $$(call design_files,$(1)) \
+	    $$(SYNTH_SCRIPT) constraints/$(1).func.sdc $$(BUILD)/macros/slow.txt $$(BUILD)/macros/lef.txt $$(CELL_SLOW_LIB)
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth
+	$$(call synthesize,$(1),$(BLACKBOXES_$(1)),$(BUILD)/$(1),$$(call design_files,$(1)),constraints/$(1).func.sdc)
+
+synth-$(1): $(BUILD)/$(1)/synth.v
+
+$(BUILD)/$(1)/stamps/eq: FORCE $(BUILD)/$(1)/synth.v | $(BUILD)/$(1)/stamps
+	$$(file >$$@.recipe,$$(value equivalence) $(BLACKBOXES_$(1)) $$(CLOCKS_$(1)) $$(EQUIV_VERSION))
+	@$$(STAMP) inputs $$@ $$@.recipe $$(BUILD)/$(1)/synth.v $$(call design_files,$(1)) $$(EQUIV_FILES) \
+	    $$(BUILD)/macros/slow.txt
+
+$(BUILD)/$(1)/eq.pass: $(BUILD)/$(1)/stamps/eq
+	$$(call equivalence,$(1),$(BLACKBOXES_$(1)),$(BUILD)/$(1),$$(call design_files,$(1)))
+	echo "equivalence of $(1): pass" > $$@
+
+eq-$(1): $(BUILD)/$(1)/eq.pass
+
+.PHONY: synth-$(1) eq-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
+
+synth: $(foreach level,$(LEVELS),synth-$(level))
+eq: $(foreach level,$(LEVELS),eq-$(level))
+
+check-eq-bad: $(BUILD)/macros/usable.txt
+	$(call equivalence_bad_case)
+
+# Layout. Each stage reads its own script and hooks, the scripts and settings that no stage is
+# named after, the constraints and the record of the stage before it; the first stage reads the
+# netlist, and at the top the partition's views as well.
+flow_shared = $(filter-out $(foreach stage,$(ALL_STAGES),flow/$(stage).tcl flow/$(1)/$(stage).tcl), \
+    $(wildcard flow/*.tcl flow/*.py flow/$(1)/*))
+FIRST_INPUTS_darwen_bem = --glob '$(BUILD)/bem_carrier/bem_carrier.lef' --glob '$(BUILD)/bem_carrier/bem_carrier_*.lib'
+TOP_AFTER_CARRIER ?= 1
+FIRST_NEEDS_darwen_bem = $(if $(filter 1,$(TOP_AFTER_CARRIER)),$(BUILD)/bem_carrier/stamps/$(lastword $(STAGES_bem_carrier)).done)
+
+define stage_rules
+$(BUILD)/$(1)/stamps/$(2).inputs: FORCE $(if $(3),$(BUILD)/$(1)/stamps/$(3).done,$(BUILD)/$(1)/synth.v $(FIRST_NEEDS_$(1))) \
+    | $(BUILD)/$(1)/stamps
+	$$(file >$$@.recipe,$$(value layout_stage) $$(LAYOUT_VERSION))
+	@$$(STAMP) inputs $$@ $$@.recipe $(FIRST_INPUTS_$(if $(3),none,$(1))) flow/$(2).tcl \
+	    $$(wildcard flow/$(1)/$(2).tcl) $$(call flow_shared,$(1)) constraints/$(1).func.sdc constraints/$(1).shift.sdc \
+	    $(if $(3),$(BUILD)/$(1)/stamps/$(3).done,$(BUILD)/$(1)/synth.v $(BUILD)/macros/lef.txt)
+
+$(BUILD)/$(1)/stamps/$(2).done: $(BUILD)/$(1)/stamps/$(2).inputs
+	$$(call layout_stage,$(1),$(2))
+
+$(1)-$(2): $(BUILD)/$(1)/stamps/$(2).done
+.PHONY: $(1)-$(2)
+endef
+
+# each stage with the one before it
+chain_stages = $(if $(2),$(eval $(call stage_rules,$(1),$(firstword $(2)),$(3)))$(call chain_stages,$(1),$(wordlist 2,99,$(2)),$(firstword $(2))))
+$(foreach level,$(LEVELS),$(call chain_stages,$(level),$(STAGES_$(level)),))
+
+layout-bem_carrier: bem_carrier-$(lastword $(STAGES_bem_carrier))
+layout-darwen_bem: darwen_bem-$(lastword $(STAGES_darwen_bem))
+layout: layout-bem_carrier layout-darwen_bem
+.PHONY: layout-bem_carrier layout-darwen_bem
+
+# withdrawn macros in the netlists and in any final layout; the bad case must fail
+check-withdrawn: check-withdrawn-bad $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
+	$(PYTHON) scripts/check_withdrawn.py --withdrawn $(BUILD)/macros/withdrawn.txt $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
+	$(if $(wildcard $(BUILD)/*/$(FINAL).gds),$(PYTHON_EXE) scripts/check_withdrawn.py --withdrawn $(BUILD)/macros/withdrawn.txt $(wildcard $(BUILD)/*/$(FINAL).gds))
+
+check-withdrawn-bad: $(BUILD)/macros/usable.txt
+	status=0; $(PYTHON) scripts/check_withdrawn.py --withdrawn $(BUILD)/macros/withdrawn.txt \
+	    tests/cases/withdrawn_macro.v > $(BUILD)/macros/bad_case.log 2>&1 || status=$$?; \
+	cat $(BUILD)/macros/bad_case.log; \
+	if [ $$status -eq 1 ] && grep -q 'FAIL tests/cases/withdrawn_macro.v: withdrawn macro RM_IHPSG13_1P_1024x32_c2_bm_bist' $(BUILD)/macros/bad_case.log; \
+	then echo "check-withdrawn-bad: the bad case fails, as it must"; \
+	else echo "check-withdrawn-bad: the bad case was not refused (exit $$status)"; exit 1; fi
+
+# sign-off: early checks of the constraints on the netlist (or a placed DEF), and whole runs
+EARLY_INPUT_bem_carrier ?= $(BUILD)/bem_carrier/synth.v
+EARLY_INPUT_darwen_bem ?= $(BUILD)/darwen_bem/synth.v
+SIGNOFF_ONLY ?= lock,design
+
+define signoff_rules
+early-$(1): $$(EARLY_INPUT_$(1))
+	$$(SIGNOFF) run signoff/$(1).toml --early $$< -j $$(THREADS) --out $$(BUILD)/signoff_early/$(1)
+
+signoff-only-$(1):
+	$$(SIGNOFF) run signoff/$(1).toml --only $$(SIGNOFF_ONLY) -j $$(THREADS) \
+	    --out $$(BUILD)/signoff_only/$(1)/$$(subst $$(comma),_,$$(SIGNOFF_ONLY))
+
+signoff-$(1):
+	$$(SIGNOFF) run signoff/$(1).toml -j $$(THREADS)
+
+.PHONY: early-$(1) signoff-only-$(1) signoff-$(1)
+endef
+comma := ,
+$(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
+
+# testbench: in Verilator as sign-off runs it, or in the simulator directly
+bench:
+	$(SIGNOFF) run signoff/darwen_bem.toml --only design,bench -j $(THREADS) --out $(BUILD)/signoff_bench/darwen_bem
+
+sim:
+	$(call simulate)
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf $(BUILD)/macros $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/signoff_early $(BUILD)/signoff_only $(BUILD)/signoff_bench $(BUILD)/sim
+
+print-%:
+	@echo $($*)

@@ -1,0 +1,65 @@
+Darwen-BEM integration notes
+============================
+
+These notes are for the chip team that places ``darwen_bem`` in the baseband
+ASIC. The function is in the *Darwen-BEM specification* and the ports and
+registers in the *Darwen-BEM interface*.
+
+Views handed over
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - made by
+   * - top GDS with the four partitions and all 23 SRAMs merged in
+     - ``make handoff``
+   * - partition abstract (LEF) and timing model (Liberty, slow, typical and
+       fast)
+     - ``make handoff``
+   * - top and partition netlists, SPEF of each corner, SDC of each mode
+     - ``make handoff``
+   * - usable macro list, written from the installed kit
+     - ``make macros``
+
+The figures behind each view, and whether it is signed off, are in the README.
+
+Clocks and port timing
+----------------------
+
+``clk_sample`` enters on the east edge and ``clk_fabric`` on the north edge.
+They are asynchronous, and the only crossings are the register bridge's
+handshake and the two reset synchronizers.
+
+The port budgets of the specification (DAC stream 3.5 ns, correction input
+3.9 ns, network clock reference 3.1 ns, AHB-Lite 8 ns each way) count from the
+mean clock arrival at the block's port registers. The chip's clock tree must
+therefore deliver ``clk_sample`` to the DAC interface and to the hub receive
+path with the block's insertion delay (about 5 ns at the slow corner), or the
+budgets shrink by the difference. The same holds for ``clk_fabric`` and the
+AHB master.
+
+Resets
+------
+
+Both resets are active low and may assert at any time. A reset of one domain
+alone leaves the other running. While the sample domain is in reset the DAC
+outputs read zero, ``dac_valid`` is low, ``corr_ready`` is low and AHB accesses
+end with ERROR. SRAM contents survive either reset, so the waveform library,
+plan and terminal table need not be reloaded.
+
+Test
+----
+
+Full scan with 20 chains: ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` serve
+partition k, and bits 19:16 the top (16 to 18 on ``clk_sample``, 19 on
+``clk_fabric``). In shift both clocks run at 40 ns with ``scan_en`` and
+``test_mode`` high.
+
+Power
+-----
+
+One supply pair, ``VDD`` and ``VSS``, on TopMetal2 straps across the die. The
+static IR-drop limit of 3% per rail is shared equally between the top and the
+partitions.

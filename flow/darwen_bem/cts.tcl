@@ -1,0 +1,81 @@
+# darwen_bem clock tree figures
+#
+# The tree builder reads each partition's clock tree delay from its timing
+# model and feeds its clock pin that much earlier than the top's registers,
+# so no hook is needed to build the tree. These figures show how it came out.
+
+# first registers that an SRAM's data outputs reach, through any logic
+proc top_sram_registers {sram} {
+  set registers {}
+  foreach pin [all_registers -clock_pins] {
+    dict set registers [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]
+  }
+  set found {}
+  set seen [dict create $sram 1]
+  set queue [get_pins $sram/A_DOUT*]
+  while {[llength $queue]} {
+    set net [get_nets -of_objects [lindex $queue 0]]
+    set queue [lrange $queue 1 end]
+    if {$net eq ""} {
+      continue
+    }
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+      set inst [get_cells -of_objects $load]
+      set name [get_full_name $inst]
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      if {[dict exists $registers $name]} {
+        lappend found [dict get $registers $name]
+      } else {
+        lappend queue {*}[get_pins -of_objects $inst -filter "direction==output"]
+      }
+    }
+  }
+  return $found
+}
+
+proc cts_figures {} {
+  # each SRAM's clock pin against its output registers
+  set worst 0.0
+  foreach master [list $::top(plan_sram) $::top(terminal_sram)] {
+    foreach inst [instances_of $master] {
+      set sram [$inst getName]
+      set own [pin_clock_arrival $sram/A_CLK]
+      set registers [top_sram_registers $sram]
+      if {![llength $registers]} {
+        puts "WARNING: no output registers found for $sram"
+        continue
+      }
+      set spread 0.0
+      foreach pin $registers {
+        set spread [expr {max($spread, abs([pin_clock_arrival $pin] - $own))}]
+      }
+      puts [format "%s: clock %.3f ns, %d output registers within %.3f ns" $sram $own [llength $registers] $spread]
+      set worst [expr {max($worst, $spread)}]
+    }
+  }
+
+  # partition clock pins, which lead the top's registers by their own tree
+  set pins {}
+  foreach {name orientation column row} $::top(carrier_places) {
+    set arrival [pin_clock_arrival $name/clk_sample]
+    puts [format "%s/clk_sample: %.3f ns" $name $arrival]
+    lappend pins $arrival
+  }
+
+  # the top's own sample-clock registers
+  set arrivals {}
+  foreach pin [all_registers -clock clk_sample -clock_pins] {
+    set cell [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
+    if {[string match *lgcp* $cell] || [string match RM_IHPSG13_* $cell] || $cell eq "bem_carrier"} {
+      continue
+    }
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return [list \
+    sram_local_skew_ns [format %.3f $worst] \
+    carrier_clock_pin_ns [format "%.3f-%.3f" [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]] \
+    top_register_latency_ns [format "%.3f-%.3f" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]]
+}

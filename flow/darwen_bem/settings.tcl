@@ -1,0 +1,125 @@
+# darwen_bem layout settings
+
+# Partition views
+# The partition's own abstract is read once its flow has written it, and the
+# stand-in from early_abstract.py in build/pnr_top_scratch until then.
+set ::top(carrier_dir) build/bem_carrier
+if {![file exists $::top(carrier_dir)/bem_carrier.lef]} {
+  set ::top(carrier_dir) build/pnr_top_scratch
+  puts "darwen_bem: no bem_carrier abstract yet, reading the stand-in in $::top(carrier_dir)"
+}
+set ::flow(blocks) [list [dict create \
+  lef $::top(carrier_dir)/bem_carrier.lef \
+  gds build/bem_carrier/final.gds \
+  lib [dict create \
+    slow $::top(carrier_dir)/bem_carrier_slow.lib \
+    typ $::top(carrier_dir)/bem_carrier_typ.lib \
+    fast $::top(carrier_dir)/bem_carrier_fast.lib]]]
+
+proc lef_size {path macro} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set start [string first "MACRO $macro" $text]
+  if {$start < 0 || ![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} [string range $text $start end] -> width height]} {
+    error "no SIZE of $macro in $path"
+  }
+  return [list $width $height]
+}
+lassign [lef_size $::top(carrier_dir)/bem_carrier.lef bem_carrier] ::top(carrier_width) ::top(carrier_height)
+
+# SRAMs
+set ::top(plan_sram) RM_IHPSG13_1P_512x32_c2_bm_bist
+set ::top(terminal_sram) RM_IHPSG13_1P_256x64_c2_bm_bist
+set ::flow(macros) [list $::top(plan_sram) $::top(terminal_sram)]
+
+# Floorplan
+# The partitions stand in the die's corners, the pairs either side of the
+# spine and one channel apart. The die is a whole number of sites wide and of
+# rows high; the upper pair stands on the 0.42 um Metal3 pitch, so that its
+# mirrored pins stay on the tracks.
+set ::top(spine_width) 460.0
+set ::top(channel_limit) 40.0
+set ::top(track_y) 0.42
+set die_width [expr {ceil((2 * $::top(carrier_width) + $::top(spine_width)) / 0.48 - 1e-6) * 0.48}]
+set die_height [expr {floor((2 * $::top(carrier_height) + $::top(channel_limit)) / 3.78) * 3.78}]
+set ::flow(die_area) [list 0 0 [format %.2f $die_width] [format %.2f $die_height]]
+set ::flow(core_area) $::flow(die_area)
+
+set ::top(carrier_places) {
+  u_carrier0 R0   west bottom
+  u_carrier1 MX   west top
+  u_carrier2 MY   east bottom
+  u_carrier3 R180 east top
+}
+
+# The generic halo would close the channels and the spine's edges beside the
+# partitions, so it is kept to the row cut, and the SRAMs get their halo from
+# the floorplan hook.
+set ::flow(halo) 4.0
+set ::flow(row_halo) 4.0
+set ::top(sram_halo) 20.0
+set ::top(sram_gap) 2.0
+set ::top(plan_sram_top_gap) 10.0
+set ::top(terminal_sram_bottom) 100.0
+set ::top(channel_port_room) 24.0
+
+set ::flow(tracks) {
+  Metal1 {0.48 0.42} Metal2 {0.48 0.42} Metal3 {0.48 0.42}
+  Metal4 {0.48 0.42} Metal5 {0.48 0.42} TopMetal1 {2.28 2.28} TopMetal2 {4.0 4.0}
+}
+
+# Pins
+# The west and east ports enter through the channel between the stacked
+# partitions, the north and south ones on the spine's stretch of the edge.
+set ::top(pin_edges) {
+  north {clk_fabric rst_fabric_n ahb_*}
+  west  {corr_* ncr_*}
+  east  {clk_sample rst_sample_n dac_*}
+  south {scan_en test_mode scan_in* scan_out*}
+}
+set ::top(pin_hor_layers) {Metal3 Metal5}
+set ::top(pin_ver_layers) {Metal2 Metal4}
+
+# Routing
+# The column between the terminal SRAMs carries both their data buses north
+# and south. With the usual reserve on Metal2 and Metal4 it overflowed in 260
+# gcells, so the vertical layers keep less in reserve at the top.
+set ::flow(min_layer) Metal1
+set ::flow(max_layer) TopMetal2
+set ::flow(grt_adjustment) {
+  Metal1 0.9 Metal2 0.45 Metal3 0.5 Metal4 0.1 Metal5 0.15 TopMetal1 0.1 TopMetal2 0.15
+}
+
+# Power grid
+# Rails and TopMetal1 straps serve the spine and the channels, TopMetal2 straps
+# cross the whole die and are the supply pins. A pair of TopMetal2 straps lies
+# in each channel.
+set ::flow(pdn_pins) {TopMetal2}
+set ::flow(pdn_rail_width) 0.44
+set ::flow(pdn_strap) {TopMetal1 2.2 60.0 8.0}
+set ::flow(pdn_starts_with) POWER
+set ::top(strap_width) 8.0
+set ::top(strap_spacing) 8.0
+set ::top(strap_pitch) 64.0
+set ::top(sram_strap_width) 2.81
+set ::top(sram_strap_pitch) 11.24
+
+# Scan: three chains on clk_sample and one on clk_fabric, in the top's port bits
+set ::flow(scan_chains) {
+  {clk_sample scan_in[16] scan_out[16]}
+  {clk_sample scan_in[17] scan_out[17]}
+  {clk_sample scan_in[18] scan_out[18]}
+  {clk_fabric scan_in[19] scan_out[19]}
+}
+set ::flow(sync_first_stages) {*sync* u_reset_sample.stages* u_reset_fabric.stages*}
+
+# Placement and repair
+set ::flow(place_density) 0.72
+set ::flow(setup_margin) 0.05
+set ::flow(hold_margin) 0.1
+
+# Clock tree
+set ::flow(cts_cluster_size) 8
+set ::flow(cts_buffer_distance) 100
+set ::flow(cts_max_skew) 0.15

@@ -1,0 +1,71 @@
+# Fill, final database, netlist and GDS
+source [file join [file dirname [info script]] common.tcl]
+load_hooks finish
+set ::clock_tree_built 1
+load_stage 6_route.odb
+
+# Fill cells alone: the kit's decap cells break a Metal1 rule.
+filler_placement $::flow(fill_cells)
+global_connect
+check_placement -verbose
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $::build_dir/final.odb
+write_def $::build_dir/final.def
+write_verilog -remove_cells $::flow(fill_cells) $::build_dir/final.v
+set drc_report $::build_dir/final.drc.rpt
+detailed_route -check_only -output_drc $drc_report
+set violations [count_lines $drc_report "*violation type*"]
+
+extract_parasitics -ext_model_file $::flow(rcx_rules)
+write_spef $::build_dir/final.spef
+read_spef $::build_dir/final.spef
+stage_report final drc_violations $violations \
+  global_route_overflow_gcells [report_value 6_route global_route_overflow_gcells]
+
+# GDS: the DEF streamed with the cells' and macros' own layouts
+set lefs [list $::flow(tech_lef) $::flow(cell_lef)]
+set gds [list $::flow(cell_gds)]
+foreach macro $::flow(macros) {
+  lappend lefs [macro_view $macro lef]
+  lappend gds [macro_view $macro gds]
+}
+foreach block $::flow(blocks) {
+  if {![dict exists $block gds]} {
+    error "block [dict get $block lef] has no gds in the settings"
+  }
+  lappend lefs [dict get $block lef]
+  lappend gds [dict get $block gds]
+}
+set stream_script $::build_dir/stream_gds.py
+set handle [open $stream_script w]
+puts $handle {import sys
+import klayout.db as db
+
+top_name, def_file, gds_file, layer_map = sys.argv[1:5]
+lefs, gds_files = sys.argv[5].split(), sys.argv[6].split()
+options = db.LoadLayoutOptions()
+config = options.lefdef_config
+config.lef_files = lefs
+config.read_lef_with_def = False
+config.map_file = layer_map
+config.macro_resolution_mode = 2
+layout = db.Layout()
+layout.read(def_file, options)
+for name in gds_files:
+    layout.read(name)
+top = layout.cell(top_name)
+if top is None:
+    sys.exit("no cell " + top_name + " in " + def_file)
+empty = sorted({layout.cell(index).name for index in top.each_child_cell() if layout.cell(index).is_empty()})
+if empty:
+    sys.exit("cells without layout: " + " ".join(empty))
+for cell in [cell for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]:
+    cell.prune_cell()
+layout.write(gds_file)
+print("wrote", gds_file)
+}
+close $handle
+exec $::env(PYTHON_EXE) $stream_script $::design $::build_dir/final.def $::build_dir/final.gds \
+  $::flow(layer_map) [join $lefs] [join $gds] >@ stdout 2>@ stderr

@@ -1,0 +1,309 @@
+# Floorplan and scan check of a placed level against its settings and targets
+
+source [file join [file dirname [info script]] .. flow common.tcl]
+load_hooks floorplan
+
+# specification targets
+set targets {
+  bem_carrier {
+    utilization_pct 62.0 utilization_tolerance 5.0 halo 20.0 pin_edge east
+    scan_chains 4 macros {
+      {RM_IHPSG13_1P_512x32_c2_bm_bist 0 north}
+      {RM_IHPSG13_1P_512x32_c2_bm_bist 1 south}
+      {RM_IHPSG13_1P_64x64_c2_bm_bist - west}
+    }
+  }
+}
+if {![dict exists $targets $::design]} {
+  puts "check_floorplan: no targets for $::design"
+  exit 1
+}
+set target [dict get $targets $::design]
+
+set passed 0
+set failed 0
+proc result {name ok detail} {
+  if {$ok} {
+    incr ::passed
+    puts "PASS $name: $detail"
+  } else {
+    incr ::failed
+    puts "FAIL $name: $detail"
+  }
+}
+
+# the design: a stage's database, or a DEF
+set layout $::build_dir/4_place.odb
+if {[info exists ::env(CHECK_LAYOUT)] && $::env(CHECK_LAYOUT) ne ""} {
+  set layout $::env(CHECK_LAYOUT)
+}
+if {![file exists $layout]} {
+  puts "FAIL layout: $layout is missing"
+  exit 1
+}
+if {[file extension $layout] eq ".def"} {
+  read_lef $::flow(tech_lef)
+  read_lef $::flow(cell_lef)
+  foreach macro $::flow(macros) {
+    read_lef [macro_view $macro lef]
+  }
+  read_def $layout
+} else {
+  read_db $layout
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# settings against the targets
+result settings_halo [expr {$::flow(halo) >= [dict get $target halo]}] \
+  "halo $::flow(halo) um, target [dict get $target halo] um"
+result settings_pin_edge [expr {$::flow(pin_edge) eq [dict get $target pin_edge]}] \
+  "pins on the $::flow(pin_edge) edge, target [dict get $target pin_edge]"
+result settings_scan_chains [expr {[llength $::flow(scan_chains)] == [dict get $target scan_chains]}] \
+  "[llength $::flow(scan_chains)] chains set, target [dict get $target scan_chains]"
+set limits_file signoff/$::design.limits.toml
+set top_layer ""
+if {[file exists $limits_file]} {
+  set handle [open $limits_file]
+  regexp {(?n)^top_layer\s*=\s*"([^"]+)"} [read $handle] -> top_layer
+  close $handle
+}
+result settings_routing_layers [expr {$top_layer ne "" && $::flow(max_layer) eq $top_layer}] \
+  "routing $::flow(min_layer) to $::flow(max_layer), limit '$top_layer' from $limits_file"
+
+# utilization on the specification's basis
+lassign [level_utilization] cells free utilization
+set goal [dict get $target utilization_pct]
+set tolerance [dict get $target utilization_tolerance]
+result utilization [expr {abs($utilization - $goal) <= $tolerance}] \
+  [format "%.1f%% (%.0f um2 of cells over %.0f um2 free of macros and halos), target %.0f%% within %.0f" \
+     $utilization $cells $free $goal $tolerance]
+
+# halos: no cell inside a macro's halo, every macro inside the core
+set core [$block getCoreArea]
+set keepouts [macro_keepouts]
+set intruders 0
+set example ""
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [is_fill_master $master] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach keepout $keepouts {
+    lassign $keepout llx lly urx ury
+    if {[um [$box xMax]] > $llx + 0.001 && [um [$box xMin]] < $urx - 0.001
+        && [um [$box yMax]] > $lly + 0.001 && [um [$box yMin]] < $ury - 0.001} {
+      incr intruders
+      set example [$inst getName]
+      break
+    }
+  }
+}
+result halos [expr {$intruders == 0 && [llength $keepouts]}] \
+  "$intruders cells inside the [dict get $target halo] um halos of [llength $keepouts] macros $example"
+
+# macros: edge, orientation and the side their pins face
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    lappend xs [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+    lappend ys [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+  }
+  if {![llength $xs]} {
+    return none
+  }
+  set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs] - [$box xMin]) / double([$box getDX])}]
+  set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys] - [$box yMin]) / double([$box getDY])}]
+  set sides [list south $y north [expr {1 - $y}] west $x east [expr {1 - $x}]]
+  return [lindex [lsort -real -stride 2 -index 1 $sides] 0]
+}
+
+proc core_edge {inst} {
+  set box [$inst getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set gaps [list south [expr {[$box yMin] - [$core yMin]}] north [expr {[$core yMax] - [$box yMax]}] \
+                 west [expr {[$box xMin] - [$core xMin]}] east [expr {[$core xMax] - [$box xMax]}]]
+  return [lindex [lsort -integer -stride 2 -index 1 $gaps] 0]
+}
+
+array set facing {north south south north east west west east}
+foreach expected [dict get $target macros] {
+  lassign $expected master lane edge
+  set found 0
+  foreach inst [instances_of $master] {
+    if {$lane ne "-" && [lane_of $inst] != $lane} {
+      continue
+    }
+    incr found
+    set name [$inst getName]
+    set inside [expr {[[$inst getBBox] xMin] >= [$core xMin] && [[$inst getBBox] xMax] <= [$core xMax]
+                      && [[$inst getBBox] yMin] >= [$core yMin] && [[$inst getBBox] yMax] <= [$core yMax]}]
+    set at_edge [core_edge $inst]
+    set side [pin_side $inst]
+    result macro_$name [expr {$inside && $at_edge eq $edge && $side eq $facing($edge)}] \
+      "[$inst getOrient] on the $at_edge edge (target $edge), pins facing $side (target $facing($edge))"
+  }
+  result macro_count_${master}_$lane [expr {$found > 0}] "$found placed"
+}
+
+# pins: on their edge and span, each interface group in one run
+set die [$block getDieArea]
+set positions {}
+set off_edge {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  switch $::flow(pin_edge) {
+    east  {set ok [expr {[$box xMax] == [$die xMax]}]; set along $y}
+    west  {set ok [expr {[$box xMin] == [$die xMin]}]; set along $y}
+    north {set ok [expr {[$box yMax] == [$die yMax]}]; set along $x}
+    south {set ok [expr {[$box yMin] == [$die yMin]}]; set along $x}
+  }
+  lassign $::flow(pin_span) span_a span_b
+  set along [um $along]
+  if {!$ok || $along < min($span_a, $span_b) - 0.5 || $along > max($span_a, $span_b) + 0.5} {
+    lappend off_edge [$bterm getName]
+  }
+  set base [regsub {\[\d+\]$} [$bterm getName] ""]
+  set group ""
+  foreach {name bases} $::flow(pin_groups) {
+    if {$base in $bases} {
+      set group $name
+    }
+  }
+  lappend positions [list $along $group [$bterm getName]]
+}
+result pin_edge [expr {[llength $off_edge] == 0}] \
+  "[expr {[llength $positions] - [llength $off_edge]}] of [llength $positions] pins on the $::flow(pin_edge) edge within $::flow(pin_span) [lrange $off_edge 0 4]"
+set runs {}
+set last ""
+foreach position [lsort -real -index 0 $positions] {
+  set group [lindex $position 1]
+  if {$group ne $last} {
+    lappend runs $group
+    set last $group
+  }
+}
+set ungrouped [expr {"" in $runs}]
+result pin_groups [expr {!$ungrouped && [llength $runs] == [llength [lsort -unique $runs]]}] \
+  "groups along the edge: $runs"
+
+# scan chains, traced back from each scan output
+set scan_cells {}
+foreach {plain scan} $::flow(scan_map) {
+  lappend scan_cells $scan
+}
+proc driver_of {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list inst [$iterm getInst]]
+    }
+  }
+  return {none ""}
+}
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    lassign [driver_of $net] kind driver
+    if {$kind eq "port"} {
+      return $driver
+    }
+    if {$kind ne "inst"} {
+      return ""
+    }
+    set next "NULL"
+    foreach pin {CLK A} {
+      set iterm [$driver findITerm $pin]
+      if {$iterm ne "NULL"} {
+        set next [$iterm getNet]
+        break
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+set chained 0
+set good_chains 0
+foreach chain $::flow(scan_chains) {
+  lassign $chain clock in_port out_port
+  set bterm [$block findBTerm $out_port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    result chain_$out_port 0 "port missing or open"
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set clocks {}
+  set last_flop ""
+  set end ""
+  while {1} {
+    lassign [driver_of $net] kind driver
+    if {$kind eq "port"} {
+      set end $driver
+      break
+    }
+    if {$kind ne "inst"} {
+      set end open
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {$master in $scan_cells} {
+      if {$last_flop eq ""} {
+        set last_flop $driver
+      }
+      incr length
+      dict set clocks [clock_port $driver] 1
+      set net [[$driver findITerm SCD] getNet]
+    } elseif {[$driver findITerm A] ne "NULL"} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      set end "cell $master"
+      break
+    }
+    if {$net eq "NULL"} {
+      set end open
+      break
+    }
+  }
+  set last_is_sync [expr {$last_flop ne "" && [is_sync_first_stage $last_flop]}]
+  set ok [expr {$end eq $in_port && $length > 0 && [dict keys $clocks] eq [list $clock] && !$last_is_sync}]
+  if {$ok} {
+    incr good_chains
+  }
+  incr chained $length
+  result chain_$out_port $ok "$length flops from $end, clocks [dict keys $clocks]"
+}
+set flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $scan_cells} {
+    incr flops
+  }
+}
+result scan_chains [expr {$good_chains == [dict get $target scan_chains] && $chained == $flops && $flops > 0}] \
+  "$good_chains sound chains of [dict get $target scan_chains], holding $chained of $flops scan flops"
+
+puts "check_floorplan: $passed passed, $failed failed"
+if {$failed} {
+  exit 1
+}
