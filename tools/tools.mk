@@ -93,3 +93,11 @@ define simulate
 	    echo "simulation $$plusargs: pass"; \
 	done
 endef
+
+# Every tool the build and CI call must be on PATH.
+TOOL_COMMANDS := signoff gatesyn laypnr eqcheck poppy
+.PHONY: check-tools
+check-tools:
+	@for tool in $(TOOL_COMMANDS); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
