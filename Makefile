@@ -31,6 +31,7 @@ FINAL ?= final
 
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
+.DEFAULT_GOAL := all
 include tools/tools.mk
 
 .PHONY: all macros synth layout check check-withdrawn check-withdrawn-bad check-eq-bad eq bench sim ci clean FORCE
