@@ -1,0 +1,122 @@
+# Checks that sign-off does not make: scan shift, reset from X and idle power, included by the Makefile
+
+VERIFY := $(BUILD)/verify
+VERIFY_SEED ?= 1
+OPENROAD ?= openroad
+VERIFY_NETLIST_bem_carrier ?= $(BUILD)/bem_carrier/$(FINAL).v
+VERIFY_NETLIST_darwen_bem ?= $(BUILD)/darwen_bem/$(FINAL).v
+VERIFY_SPEF_bem_carrier ?= $(BUILD)/bem_carrier/$(FINAL).spef
+VERIFY_LOG_bem_carrier ?= $(BUILD)/bem_carrier/place.log
+VERIFY_LOG_darwen_bem ?= $(BUILD)/darwen_bem/place.log
+SIM_CELLS := -v $(CELL_VERILOG)/sg13g2_udp.v -v $(CELL_VERILOG)/sg13g2_stdcell.v \
+    -v $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v -y $(SRAM_VERILOG) +libext+.v -nospecify
+
+.PHONY: verify scan-shift-bem_carrier scan-shift-darwen_bem scan-shift-bad reset-x reset-x-bad power-ratio power-ratio-bad
+
+verify: scan-shift-bem_carrier scan-shift-darwen_bem scan-shift-bad reset-x reset-x-bad power-ratio power-ratio-bad
+
+# The chain lengths come from the netlist. Where the level's placement log is older than
+# the netlist, so from the same run, its stitch summary must agree with them.
+# $(1): folder, $(2): netlist, $(3): placement log, $(4): partition chain list or empty
+define trace_chains
+	@mkdir -p $(1)
+	log=; if [ -f $(3) ] && [ $(3) -ot $(2) ]; then log="--log $(3)"; fi; \
+	$(PYTHON) scripts/scan_chains.py $(2) $$log $(if $(4),--block $(4)) --out $(1)/chains.txt --include $(1)/chains.svh
+endef
+
+# shift through the chains of the netlists $(2) in folder $(1), with defines $(3); passes on $(4) (0) or fails (1)
+define scan_shift
+	printf '%s\n' -I $(1) $(3) tests/scan_shift_tb.sv $(2) $(SIM_CELLS) > $(1)/scan.f
+	status=0; $(POPPY) sim -f $(1)/scan.f --top scan_shift_tb --seed $(VERIFY_SEED) --threads $(THREADS) \
+	    > $(1)/scan.log 2>&1 || status=$$?; \
+	grep -E '^chain|SCAN SHIFT|ERROR' $(1)/scan.log || tail -20 $(1)/scan.log; \
+	if [ $(or $(4),0) -eq 0 ]; then \
+	    [ $$status -eq 0 ] && grep -q 'SCAN SHIFT PASS' $(1)/scan.log || { echo "scan shift in $(1): FAIL (exit $$status)"; exit 1; }; \
+	else \
+	    [ $$status -ne 0 ] && grep -q 'SCAN SHIFT FAIL' $(1)/scan.log || { echo "scan shift bad case: not refused (exit $$status)"; exit 1; }; \
+	    echo "scan shift bad case: fails, as it must"; \
+	fi
+endef
+
+scan-shift-bem_carrier:
+	$(call trace_chains,$(VERIFY)/bem_carrier,$(VERIFY_NETLIST_bem_carrier),$(VERIFY_LOG_bem_carrier),)
+	$(call scan_shift,$(VERIFY)/bem_carrier,$(VERIFY_NETLIST_bem_carrier),,0)
+
+# The top runs with the partition's netlist in each of its four instances, so its
+# partition chains are shifted end to end through the top's wiring.
+scan-shift-darwen_bem:
+	$(call trace_chains,$(VERIFY)/darwen_bem/carrier,$(VERIFY_NETLIST_bem_carrier),$(VERIFY_LOG_bem_carrier),)
+	$(call trace_chains,$(VERIFY)/darwen_bem,$(VERIFY_NETLIST_darwen_bem),$(VERIFY_LOG_darwen_bem),$(VERIFY)/darwen_bem/carrier/chains.txt)
+	$(call scan_shift,$(VERIFY)/darwen_bem,$(VERIFY_NETLIST_darwen_bem) $(VERIFY_NETLIST_bem_carrier),+define+SCAN_TOP,0)
+
+# bad case: one flop of the partition loses its scan enable, which the tracer does not see
+scan-shift-bad:
+	@mkdir -p $(VERIFY)/scan_bad
+	sed -f tests/cases/scan_enable_cut.sed $(VERIFY_NETLIST_bem_carrier) > $(VERIFY)/scan_bad/netlist.v
+	$(call trace_chains,$(VERIFY)/scan_bad,$(VERIFY)/scan_bad/netlist.v,none,)
+	$(call scan_shift,$(VERIFY)/scan_bad,$(VERIFY)/scan_bad/netlist.v,,1)
+
+# reset from an all-X start on the RTL in folder $(1), from the files $(2); passes on $(3) (0) or fails (1)
+define reset_x
+	@mkdir -p $(1)
+	printf '%s\n' tests/reset_x_tb.sv $(2) $(SIM_CELLS) > $(1)/rtl.f
+	status=0; $(POPPY) sim -f $(1)/rtl.f --top reset_x_tb --seed $(VERIFY_SEED) --threads $(THREADS) \
+	    > $(1)/rtl.log 2>&1 || status=$$?; \
+	grep -E 'unknown at the start|X or Z|RESET X|ERROR' $(1)/rtl.log || tail -20 $(1)/rtl.log; \
+	if [ $(3) -eq 0 ]; then \
+	    [ $$status -eq 0 ] && grep -q 'RESET X PASS' $(1)/rtl.log || { echo "reset-x: FAIL (exit $$status)"; exit 1; }; \
+	else \
+	    [ $$status -ne 0 ] && grep -q 'RESET X FAIL' $(1)/rtl.log || { echo "reset-x bad case: not refused (exit $$status)"; exit 1; }; \
+	    echo "reset-x bad case: fails, as it must"; \
+	fi
+endef
+
+reset-x:
+	$(call reset_x,$(VERIFY)/reset_x,$(call design_files,darwen_bem),0)
+
+# bad case: the DAC valid register without its reset
+reset-x-bad:
+	@mkdir -p $(VERIFY)/reset_x_bad
+	sed -f tests/cases/reset_x_lost_reset.sed rtl/bem_combiner.sv > $(VERIFY)/reset_x_bad/bem_combiner.sv
+	cmp -s rtl/bem_combiner.sv $(VERIFY)/reset_x_bad/bem_combiner.sv && { echo "reset-x bad case: patch did not apply"; exit 1; } || true
+	$(call reset_x,$(VERIFY)/reset_x_bad,$(patsubst rtl/bem_combiner.sv,$(VERIFY)/reset_x_bad/bem_combiner.sv,$(call design_files,darwen_bem)),1)
+
+# Idle and full-load activity of u_carrier0 from the project bench's idle and workload runs,
+# in a window of the same length, mapped by name onto the partition's routed netlist.
+POWER := $(VERIFY)/power
+POWER_WINDOW_CYCLES ?= 5000
+POWER_RUNS := idle workload
+
+$(POWER)/%.activity: FORCE
+	@mkdir -p $(POWER)
+	printf '%s\n' $(call design_files,darwen_bem) $(call bench_field,files) $(addprefix -I ,$(call bench_field,inc)) \
+	    tests/power_activity_tb.sv $(SIM_CELLS) > $(POWER)/bench.f
+	$(POPPY) sim -f $(POWER)/bench.f --top power_activity_tb --seed $(VERIFY_SEED) --threads 1 +test=$* \
+	    +vcd=$(POWER)/$*.vcd +window_cycles=$(POWER_WINDOW_CYCLES) > $(POWER)/$*.log 2>&1 || { tail -20 $(POWER)/$*.log; exit 1; }
+	grep -q 'BENCH PASS' $(POWER)/$*.log || { tail -20 $(POWER)/$*.log; echo "power run $*: no BENCH PASS"; exit 1; }
+	grep -q 'activity window closes' $(POWER)/$*.log || { echo "power run $*: the activity window did not close"; exit 1; }
+	$(PYTHON) scripts/vcd_activity.py $(POWER)/$*.vcd --scope power_activity_tb.bench.dut.u_carrier0 \
+	    --period-ns 7.843 --out $@
+
+# standard-cell power from the activity files $(2) (idle) and $(3) (full) into folder $(1); passes on $(4) (0) or fails (1)
+define power_ratio
+	@mkdir -p $(1)
+	status=0; DESIGN=bem_carrier NETLIST=$(VERIFY_NETLIST_bem_carrier) SPEF=$(VERIFY_SPEF_bem_carrier) \
+	    SDC_FILE=constraints/bem_carrier.func.sdc IDLE_ACTIVITY=$(2) FULL_ACTIVITY=$(3) OUT_DIR=$(1) \
+	    MACRO_LEFS=$(BUILD)/macros/lef.txt MACRO_LIBS=$(BUILD)/macros/typ.txt \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/power_ratio.tcl > $(1)/ratio.log 2>&1 || status=$$?; \
+	grep -E '^power_ratio|ERROR|Error' $(1)/ratio.log || tail -20 $(1)/ratio.log; \
+	if [ $(4) -eq 0 ]; then \
+	    [ $$status -eq 0 ] && grep -q 'standard-cell power .*: pass' $(1)/ratio.log || { echo "power-ratio: FAIL (exit $$status)"; exit 1; }; \
+	else \
+	    [ $$status -ne 0 ] && grep -q 'standard-cell power .*: FAIL' $(1)/ratio.log || { echo "power-ratio bad case: not refused (exit $$status)"; exit 1; }; \
+	    echo "power-ratio bad case: fails, as it must"; \
+	fi
+endef
+
+power-ratio: $(foreach run,$(POWER_RUNS),$(POWER)/$(run).activity)
+	$(call power_ratio,$(POWER),$(POWER)/idle.activity,$(POWER)/workload.activity,0)
+
+# bad case: the workload's activity given as idle
+power-ratio-bad: $(foreach run,$(POWER_RUNS),$(POWER)/$(run).activity)
+	$(call power_ratio,$(VERIFY)/power_bad,$(POWER)/workload.activity,$(POWER)/idle.activity,1)
