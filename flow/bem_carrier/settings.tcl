@@ -4,8 +4,8 @@
 # The height is a multiple of the 0.42 um horizontal track pitch and the width
 # of the 0.48 um vertical one, so that the mirrored copies at the top stay on
 # the tracks. The core edges lie on the 3.78 um row and 0.48 um site grids.
-set ::flow(die_area) {0 0 1051.68 1260.00}
-set ::flow(core_area) {10.08 11.34 1041.60 1247.40}
+set ::flow(die_area) {0 0 1098.72 1316.70}
+set ::flow(core_area) {10.08 11.34 1088.64 1304.10}
 set ::flow(halo) 20.0
 # Rows run on through the halos under blockages, so that the short rows west of
 # the banks stay joined to the rest of the grid.
@@ -18,7 +18,7 @@ set ::flow(lane_pattern) {lane\D*(\d+)}
 # Pins
 # Every port is on the east edge, from its north end down, in interface groups.
 set ::flow(pin_edge) east
-set ::flow(pin_span) {1240.0 700.0}
+set ::flow(pin_span) {1296.0 756.0}
 set ::flow(pin_layers) {Metal3 Metal5}
 set ::flow(pin_pitch) 1.68
 set ::flow(pin_group_gap) 6.72
