@@ -37,12 +37,16 @@ set ::flow(macros) [list $::top(plan_sram) $::top(terminal_sram)]
 # The partitions stand in the die's corners, the pairs either side of the
 # spine and one channel apart. The die is a whole number of sites wide and of
 # rows high; the upper pair stands on the 0.42 um Metal3 pitch, so that its
-# mirrored pins stay on the tracks.
+# mirrored pins stay on the tracks. The spine is 460 um wide where the die
+# area allows it, and narrower where the partitions leave less room under
+# the 7 mm2 limit (a target of 6.98 mm2 keeps the die clear of it).
 set ::top(spine_width) 460.0
+set ::top(die_area_target) 6.98e6
 set ::top(channel_limit) 40.0
 set ::top(track_y) 0.42
-set die_width [expr {ceil((2 * $::top(carrier_width) + $::top(spine_width)) / 0.48 - 1e-6) * 0.48}]
 set die_height [expr {floor((2 * $::top(carrier_height) + $::top(channel_limit)) / 3.78) * 3.78}]
+set die_width [expr {min(ceil((2 * $::top(carrier_width) + $::top(spine_width)) / 0.48 - 1e-6),
+                         floor($::top(die_area_target) / $die_height / 0.48)) * 0.48}]
 set ::flow(die_area) [list 0 0 [format %.2f $die_width] [format %.2f $die_height]]
 set ::flow(core_area) $::flow(die_area)
 
