@@ -1,3 +1,6 @@
 run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 synthesis-1,5c630a3,bem_carrier,synthesis,-1.293,-121.0,,,,849296,33435,"ideal clocks and fan-out wires; met by 0.09 ns on the layout estimate; 895 buffers; 32535 standard cells without buffers; equivalence proved"
 synthesis-1,5c630a3,darwen_bem,synthesis,-0.518,-34.5,,,,697715,22925,"partition as black box; ideal clocks and fan-out wires; met by 0.09 ns on the layout estimate; 1430 buffers; 21488 standard cells without buffers; equivalence proved"
+carrier-layout-1,a7a9f40,bem_carrier,final,0.000,0.0,0.043,0,0,617259,39302,"first outline 1051.68 x 1260.00; utilization 80.3% against 62%"
+carrier-layout-2,43abf0f,bem_carrier,final,0.000,0.0,0.045,0,0,541509,,"outline 1098.72 x 1316.70; utilization 61.5%; worst slack +0.537"
+top-layout-1,5c630a3,darwen_bem,final,0.000,0.0,0.001,0,1,564531,,"spine 414.24 um, die 6.98 mm2; 240 antenna violations; flat skew 0.338 ns"

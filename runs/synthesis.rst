@@ -53,12 +53,8 @@ costs about 16,600 cells here, not 13,000.
 
 Synthesis judges its own netlist by an estimate of the layout (wires, clock
 tree and port buffers), and by that the sample clock of 7.843 ns is met at both
-levels:
-
-::
-
-   bem_carrier  [FLOW-040] 33435 cells, 4233 of them registers, area 849295.5; the clock of 7.84 ns is met with 0.09 ns to spare
-   darwen_bem   [FLOW-040] 22925 cells, 5574 of them registers, area 697715.2; the clock of 7.84 ns is met with 0.09 ns to spare
+levels with 0.09 ns to spare (the tool's lines are kept in
+``tools/logs/synthesis-1.txt``).
 
 The timing report, with ideal clocks and wires by fan-out alone before any
 repair, is more pessimistic:
@@ -87,13 +83,10 @@ scheduler's start arithmetic.
 Equivalence
 -----------
 
-Each netlist was proved against its RTL with ``make eq-bem_carrier
-eq-darwen_bem``. Both ended with exit 0:
-
-::
-
-   bem_carrier  Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0 ... boxes, compared at their pins alone: 5
-   darwen_bem   Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0 ... boxes, compared at their pins alone: 7
+Each netlist was proved equal to its RTL with ``make eq-bem_carrier
+eq-darwen_bem``, with ``scan_en`` held at 0 and the SRAMs and partition boxes
+compared at their pins (5 boxes in the partition, 7 at the top). Both proofs
+ended equivalent; the verdict lines are in ``tools/logs/synthesis-1.txt``.
 
 Lanes per carrier
 -----------------
@@ -140,7 +133,8 @@ Not checked
 Hold is not timed in synthesis, and all slack here is before placement. The top
 was synthesized without a timing view of the partition, so paths into and out
 of the boxes use the tool's guesses (outputs at 0.4 and inputs due at 0.6 of
-the period). The equivalence proofs compare registers freely (mode
-``replace``), not one to one. Both runs warn (MAP-008) that the reset bypass
-multiplexer in front of the reset synchronizers is built from gates, which can
-glitch when ``test_mode`` and the reset change together.
+the period). The equivalence proofs pair registers by function, not one to one by name.
+Both runs warned that the reset bypass multiplexer in front of the reset
+synchronizers was built from gates, which can glitch when ``test_mode`` and the
+reset change together. The bypass is now one kit multiplexer cell in the
+wrapper (commit 43abf0f).
