@@ -81,30 +81,53 @@ reset-x-bad:
 	cmp -s rtl/bem_combiner.sv $(VERIFY)/reset_x_bad/bem_combiner.sv && { echo "reset-x bad case: patch did not apply"; exit 1; } || true
 	$(call reset_x,$(VERIFY)/reset_x_bad,$(patsubst rtl/bem_combiner.sv,$(VERIFY)/reset_x_bad/bem_combiner.sv,$(call design_files,darwen_bem)),1)
 
-# Idle and full-load activity of u_carrier0 from the project bench's idle and workload runs,
-# in a window of the same length, mapped by name onto the partition's routed netlist.
+# Idle and full-load activity of the whole design from the project bench's idle and workload
+# runs, in a window of the same length, one file for the top's own signals and one for each
+# partition, mapped by name onto the routed netlists. Arrays are dumped as well, because the
+# scheduler keeps its payload store in one.
 POWER := $(VERIFY)/power
 POWER_WINDOW_CYCLES ?= 5000
 POWER_RUNS := idle workload
+POWER_SCOPE := power_activity_tb.bench.dut
+POWER_PARTITIONS := u_carrier0 u_carrier1 u_carrier2 u_carrier3
+VERIFY_SPEF_darwen_bem ?= $(BUILD)/darwen_bem/$(FINAL).spef
+VERIFY_BLOCK_LEF ?= $(BUILD)/bem_carrier/bem_carrier.lef
+VERIFY_BLOCK_LIB ?= $(BUILD)/bem_carrier/bem_carrier_typ.lib
 
 $(POWER)/%.activity: FORCE
 	@mkdir -p $(POWER)
 	printf '%s\n' $(call design_files,darwen_bem) $(call bench_field,files) $(addprefix -I ,$(call bench_field,inc)) \
 	    tests/power_activity_tb.sv $(SIM_CELLS) > $(POWER)/bench.f
 	$(POPPY) sim -f $(POWER)/bench.f --top power_activity_tb --seed $(VERIFY_SEED) --threads 1 +test=$* \
-	    +vcd=$(POWER)/$*.vcd +window_cycles=$(POWER_WINDOW_CYCLES) > $(POWER)/$*.log 2>&1 || { tail -20 $(POWER)/$*.log; exit 1; }
+	    +vcd=$(POWER)/$*.vcd +vcd_arrays +window_cycles=$(POWER_WINDOW_CYCLES) > $(POWER)/$*.log 2>&1 \
+	    || { tail -20 $(POWER)/$*.log; exit 1; }
 	grep -q 'BENCH PASS' $(POWER)/$*.log || { tail -20 $(POWER)/$*.log; echo "power run $*: no BENCH PASS"; exit 1; }
 	grep -q 'activity window closes' $(POWER)/$*.log || { echo "power run $*: the activity window did not close"; exit 1; }
-	$(PYTHON) scripts/vcd_activity.py $(POWER)/$*.vcd --scope power_activity_tb.bench.dut.u_carrier0 \
-	    --period-ns 7.843 --out $@
+	$(PYTHON) scripts/vcd_activity.py $(POWER)/$*.vcd --period-ns 7.843 \
+	    --scope $(POWER_SCOPE) --out $(POWER)/$*.darwen_bem.activity \
+	    $(foreach part,$(POWER_PARTITIONS),--scope $(POWER_SCOPE).$(part) --out $(POWER)/$*.$(part).activity)
+	printf '%s\n' $(POWER)/$*.darwen_bem.activity $(foreach part,$(POWER_PARTITIONS),$(POWER)/$*.$(part).activity) > $@
 
-# standard-cell power from the activity files $(2) (idle) and $(3) (full) into folder $(1); passes on $(4) (0) or fails (1)
+# Standard-cell power of the four partitions and of the top's own cells from the runs $(2)
+# (idle) and $(3) (full) into folder $(1), judged on their sums; passes on $(4) (0) or fails (1)
 define power_ratio
 	@mkdir -p $(1)
-	status=0; DESIGN=bem_carrier NETLIST=$(VERIFY_NETLIST_bem_carrier) SPEF=$(VERIFY_SPEF_bem_carrier) \
-	    SDC_FILE=constraints/bem_carrier.func.sdc IDLE_ACTIVITY=$(2) FULL_ACTIVITY=$(3) OUT_DIR=$(1) \
+	DESIGN=bem_carrier NETLIST=$(VERIFY_NETLIST_bem_carrier) SPEF=$(VERIFY_SPEF_bem_carrier) \
+	    SDC_FILE=constraints/bem_carrier.func.sdc OUT_DIR=$(1) RESULTS=$(1)/bem_carrier.results \
+	    INSTANCES="$(foreach part,$(POWER_PARTITIONS),$(part):$(POWER)/$(2).$(part).activity:$(POWER)/$(3).$(part).activity)" \
 	    MACRO_LEFS=$(BUILD)/macros/lef.txt MACRO_LIBS=$(BUILD)/macros/typ.txt \
-	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/power_ratio.tcl > $(1)/ratio.log 2>&1 || status=$$?; \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/power_ratio.tcl > $(1)/bem_carrier.log 2>&1 \
+	    || { grep -E '^power_ratio|ERROR|Error' $(1)/bem_carrier.log || tail -20 $(1)/bem_carrier.log; exit 1; }
+	DESIGN=darwen_bem NETLIST=$(VERIFY_NETLIST_darwen_bem) SPEF=$(VERIFY_SPEF_darwen_bem) \
+	    SDC_FILE=constraints/darwen_bem.func.sdc OUT_DIR=$(1) RESULTS=$(1)/darwen_bem.results \
+	    INSTANCES="top:$(POWER)/$(2).darwen_bem.activity:$(POWER)/$(3).darwen_bem.activity" \
+	    MACRO_LEFS=$(BUILD)/macros/lef.txt MACRO_LIBS=$(BUILD)/macros/typ.txt \
+	    BLOCK_LEFS=$(VERIFY_BLOCK_LEF) BLOCK_LIBS=$(VERIFY_BLOCK_LIB) \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/power_ratio.tcl > $(1)/darwen_bem.log 2>&1 \
+	    || { grep -E '^power_ratio|ERROR|Error' $(1)/darwen_bem.log || tail -20 $(1)/darwen_bem.log; exit 1; }
+	grep -hE '^power_ratio' $(1)/bem_carrier.log $(1)/darwen_bem.log
+	status=0; OUT_DIR=$(1) LEVEL_RESULTS="$(1)/bem_carrier.results $(1)/darwen_bem.results" \
+	    $(OPENROAD) -exit -no_init scripts/power_ratio.tcl > $(1)/ratio.log 2>&1 || status=$$?; \
 	grep -E '^power_ratio|ERROR|Error' $(1)/ratio.log || tail -20 $(1)/ratio.log; \
 	if [ $(4) -eq 0 ]; then \
 	    [ $$status -eq 0 ] && grep -q 'standard-cell power .*: pass' $(1)/ratio.log || { echo "power-ratio: FAIL (exit $$status)"; exit 1; }; \
@@ -115,8 +138,8 @@ define power_ratio
 endef
 
 power-ratio: $(foreach run,$(POWER_RUNS),$(POWER)/$(run).activity)
-	$(call power_ratio,$(POWER),$(POWER)/idle.activity,$(POWER)/workload.activity,0)
+	$(call power_ratio,$(POWER),idle,workload,0)
 
 # bad case: the workload's activity given as idle
 power-ratio-bad: $(foreach run,$(POWER_RUNS),$(POWER)/$(run).activity)
-	$(call power_ratio,$(VERIFY)/power_bad,$(POWER)/workload.activity,$(POWER)/idle.activity,1)
+	$(call power_ratio,$(VERIFY)/power_bad,workload,idle,1)
