@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Toggle rate and duty of every bit below one scope of a VCD, by flat netlist name."""
+"""Toggle rate and duty of every bit below scopes of a VCD, by flat netlist name, one file per scope."""
 
 import argparse
 import re
@@ -9,15 +9,19 @@ import sys
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("vcd")
-    parser.add_argument("--scope", required=True, help="dotted path of the instance, e.g. tb.dut.u_carrier0")
+    parser.add_argument("--scope", action="append", required=True,
+                        help="dotted path of an instance, e.g. tb.dut.u_carrier0; may be repeated")
+    parser.add_argument("--out", action="append", required=True, help="activity file, one for each --scope")
     parser.add_argument("--period-ns", type=float, required=True, help="clock period that activity counts in")
-    parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if len(args.out) != len(args.scope):
+        raise SystemExit("FAIL: give one --out for each --scope")
 
-    root = args.scope.split(".")
+    # A bit belongs to the deepest scope that holds it, so a top's file leaves out its partitions.
+    roots = [scope.split(".") for scope in args.scope]
     scope = []
-    bits = {}       # id code -> list of (name, bit index or None)
-    names = {}      # flat name -> [toggles, time at 1, value, last change]
+    bits = {}       # id code -> list of (key, bit index or None)
+    names = {}      # (root index, flat name) -> [toggles, time at 1, value, last change]
     timescale_ps = None
     time = 0
     window_ps = 0
@@ -66,10 +70,12 @@ def main():
                 elif words[0] == "$upscope":
                     scope.pop()
                 elif words[0] == "$var":
-                    if scope[:len(root)] != root:
+                    held = [k for k, root in enumerate(roots) if scope[:len(root)] == root]
+                    if not held:
                         continue
+                    owner = max(held, key=lambda k: len(roots[k]))
                     width, code, name = int(words[2]), words[3], words[4]
-                    prefix = ".".join(scope[len(root):] + [name])
+                    prefix = ".".join(scope[len(roots[owner]):] + [name])
                     if width == 1 and (len(words) < 7 or not words[5].startswith("[")):
                         entries = [(prefix, None)]
                     else:
@@ -78,15 +84,16 @@ def main():
                         step = -1 if msb >= lsb else 1
                         entries = [(f"{prefix}[{msb + step * k}]", width - 1 - k) for k in range(width)]
                     for flat, index in entries:
-                        if flat not in names:
-                            names[flat] = [0, 0, "x", 0]
-                            bits.setdefault(code, []).append((flat, index))
+                        if (owner, flat) not in names:
+                            names[(owner, flat)] = [0, 0, "x", 0]
+                            bits.setdefault(code, []).append(((owner, flat), index))
                 elif words[0] == "$enddefinitions":
                     in_header = False
                     if timescale_ps is None:
                         raise SystemExit(f"FAIL {args.vcd}: no timescale")
-                    if not names:
-                        raise SystemExit(f"FAIL {args.vcd}: nothing below scope {args.scope}")
+                    for k, root in enumerate(args.scope):
+                        if not any(owner == k for owner, _ in names):
+                            raise SystemExit(f"FAIL {args.vcd}: nothing below scope {root}")
                 continue
 
             token = words[0]
@@ -119,11 +126,13 @@ def main():
         raise SystemExit(f"FAIL {args.vcd}: the dump window is empty")
 
     cycles = window_ps / (args.period_ns * 1000)
-    with open(args.out, "w") as out:
-        out.write(f"# window {window_ps / 1000:.1f} ns, {cycles:.0f} cycles of {args.period_ns} ns\n")
-        for name, (toggles, high_ps, _, _) in sorted(names.items()):
-            out.write(f"{name} {toggles / cycles:.6g} {high_ps / window_ps:.4f}\n")
-    print(f"{args.vcd}: {len(names)} bits below {args.scope}, window {window_ps / 1000:.1f} ns ({cycles:.0f} cycles)")
+    for k, path in enumerate(args.out):
+        rows = sorted((flat, state) for (owner, flat), state in names.items() if owner == k)
+        with open(path, "w") as out:
+            out.write(f"# window {window_ps / 1000:.1f} ns, {cycles:.0f} cycles of {args.period_ns} ns\n")
+            for name, (toggles, high_ps, _, _) in rows:
+                out.write(f"{name} {toggles / cycles:.6g} {high_ps / window_ps:.4f}\n")
+        print(f"{args.vcd}: {len(rows)} bits below {args.scope[k]}, window {window_ps / 1000:.1f} ns ({cycles:.0f} cycles)")
 
 
 if __name__ == "__main__":
