@@ -40,23 +40,37 @@ define layout_stage
 	$(STAMP) outputs $@ --since $(BUILD)/$(1)/stamps/$(2).start $(BUILD)/$(1)
 endef
 
-# Equivalence of the netlist synth.v in folder $(3) with top $(1)'s RTL files $(4), black boxes $(2) and
-# clocks CLOCKS_$(1); the check passes on exit $(5), 0 unless given. The checker refuses paths
-# through links and inputs in its own folder, so it runs in the real folder and reads from eq/
-# below it. Scan outputs come off both sides.
+# A check script $(2) on level $(1)'s layout $(3), logged to $(4), with CHECK_REPORT set to $(5)
+# and the further settings $(6) in its environment. The script ends with a non-zero exit on a failure.
+define layout_check
+	@mkdir -p $(dir $(4))
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) CHECK_LAYOUT=$(3) CHECK_REPORT=$(5) $(6) \
+	    PYTHON_EXE=$(PYTHON_EXE) $(LAYPNR) -exit -no_init -threads $(THREADS) -log $(4) $(2) > /dev/null \
+	    || { tail -40 $(4); echo "$(notdir $(2)) on $(1): FAIL"; exit 1; }
+	grep -E '^(PASS|FAIL|check_)' $(4) || true
+endef
+
+# Equivalence of a netlist in folder $(3) (synth.v unless $(6) names another) with top $(1)'s RTL
+# files $(4), black boxes $(2) and clocks CLOCKS_$(1), worked in $(3)/$(7) (eq unless given); the
+# check passes on exit $(5), 0 unless given. The checker refuses paths through links and inputs in
+# its own folder, so it runs in the real folder and reads from the work folder below it. Scan
+# outputs come off both sides, and scan_en is held at 0, which takes the stitched chains out.
 define equivalence
-	rm -rf $(3)/eq && mkdir -p $(3)/eq
+	rm -rf $(3)/$(or $(7),eq) && mkdir -p $(3)/$(or $(7),eq)
 	$(GATESYN) ref --top $(1) --lib $(CELL_SLOW_LIB) $$(sed 's/^/--lib /' $(BUILD)/macros/slow.txt) \
 	    $(foreach box,$(2),--blackbox $(box)) --remove-port scan_out \
-	    --findings $(3)/eq/findings.txt -o $(3)/eq/ref.v $(4) > $(3)/eq/ref.log 2>&1 \
-	    || { tail -20 $(3)/eq/ref.log; exit 1; }
-	grep -E '^(x|z|undriven|full_case|parallel_case|latch|stop) ' $(3)/eq/findings.txt || true
-	$(PYTHON) tools/remove_ports.py --top $(1) --port scan_out $(3)/synth.v $(3)/eq/net.v
+	    --findings $(3)/$(or $(7),eq)/findings.txt -o $(3)/$(or $(7),eq)/ref.v $(4) > $(3)/$(or $(7),eq)/ref.log 2>&1 \
+	    || { tail -20 $(3)/$(or $(7),eq)/ref.log; exit 1; }
+	grep -E '^(x|z|undriven|full_case|parallel_case|latch|stop) ' $(3)/$(or $(7),eq)/findings.txt || true
+	$(PYTHON) tools/remove_ports.py --top $(1) --port scan_out $(or $(6),$(3)/synth.v) $(3)/$(or $(7),eq)/net.v
 	sed -e "s|@TOP@|$(1)|" -e "s|@CLOCKS@|$(CLOCKS_$(1))|" -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
+	    -e "s|@DIR@|$(or $(7),eq)|g" \
 	    -e "s|@LIBS@|'$(CELL_SLOW_LIB)'$$(sed "s/^/, '/; s/$$/'/" $(BUILD)/macros/slow.txt | tr -d '\n')|" \
-	    tools/eqcheck.yaml.in > $(3)/eq/job.yaml
-	cd $$(realpath $(3)); status=0; $(EQCHECK) --config eq/job.yaml > eq/eqcheck.out 2>&1 || status=$$?; \
-	    grep -E 'Verdict|Found difference|diagnosis' eq/eqcheck.out | cut -c1-400 || true; \
+	    tools/eqcheck.yaml.in > $(3)/$(or $(7),eq)/job.yaml
+	cd $$(realpath $(3)); status=0; start=$$(date +%s); \
+	    $(EQCHECK) --config $(or $(7),eq)/job.yaml > $(or $(7),eq)/eqcheck.out 2>&1 || status=$$?; \
+	    echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s" >> $(or $(7),eq)/eqcheck.out; \
+	    grep -E 'Verdict|Found difference|diagnosis|^eqcheck: exit' $(or $(7),eq)/eqcheck.out | cut -c1-400 || true; \
 	    if [ $$status -ne $(or $(5),0) ]; then echo "equivalence of $(1): FAIL (exit $$status)"; exit 1; fi
 endef
 
