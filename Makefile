@@ -33,8 +33,9 @@ design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(
 
 .DEFAULT_GOAL := all
 include tools/tools.mk
+include tools/verify.mk
 
-.PHONY: all macros synth layout check check-withdrawn check-withdrawn-bad check-eq-bad eq bench sim ci clean FORCE
+.PHONY: all macros synth layout check check-withdrawn check-withdrawn-bad check-eq-bad eq eq-final bench sim ci clean FORCE
 FORCE:
 
 all: macros synth layout
@@ -79,12 +80,26 @@ $(BUILD)/$(1)/eq.pass: $(BUILD)/$(1)/stamps/eq
 
 eq-$(1): $(BUILD)/$(1)/eq.pass
 
-.PHONY: synth-$(1) eq-$(1)
+# The last netlist of the layout, with its scan chains stitched, against the RTL. It is not
+# remade here, so a level that has not been laid out fails for want of final.v.
+$(BUILD)/$(1)/stamps/eq_final: FORCE $(BUILD)/$(1)/$(FINAL).v | $(BUILD)/$(1)/stamps
+	$$(file >$$@.recipe,$$(value equivalence) $(BLACKBOXES_$(1)) $$(CLOCKS_$(1)) $$(EQUIV_VERSION))
+	@$$(STAMP) inputs $$@ $$@.recipe $$(BUILD)/$(1)/$(FINAL).v $$(call design_files,$(1)) $$(EQUIV_FILES) \
+	    $$(BUILD)/macros/slow.txt
+
+$(BUILD)/$(1)/eq_final.pass: $(BUILD)/$(1)/stamps/eq_final
+	$$(call equivalence,$(1),$(BLACKBOXES_$(1)),$(BUILD)/$(1),$$(call design_files,$(1)),0,$(BUILD)/$(1)/$(FINAL).v,eq_final)
+	echo "equivalence of $(1), final netlist: pass" > $$@
+
+eq-final-$(1): $(BUILD)/$(1)/eq_final.pass
+
+.PHONY: synth-$(1) eq-$(1) eq-final-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 eq: $(foreach level,$(LEVELS),eq-$(level))
+eq-final: $(foreach level,$(LEVELS),eq-final-$(level))
 
 check-eq-bad: $(BUILD)/macros/usable.txt
 	$(call equivalence_bad_case)
@@ -135,9 +150,62 @@ check-withdrawn-bad: $(BUILD)/macros/usable.txt
 	then echo "check-withdrawn-bad: the bad case fails, as it must"; \
 	else echo "check-withdrawn-bad: the bad case was not refused (exit $$status)"; exit 1; fi
 
-# sign-off: early checks of the constraints on the netlist (or a placed DEF), and whole runs
-EARLY_INPUT_bem_carrier ?= $(BUILD)/bem_carrier/synth.v
-EARLY_INPUT_darwen_bem ?= $(BUILD)/darwen_bem/synth.v
+# Flow checks of a laid-out level: the placed design against the floorplan and scan targets, and
+# every stage report with the supply and routing figures of the final database. Pending rows
+# with keys flow/LEVEL:CHECK hold misses open.
+FLOW_REPORTS ?= 2_floorplan 3_pdn 4_place 5_cts 6_global_route 6_route $(FINAL)
+CHECKS := $(BUILD)/checks
+
+define flow_check_rules
+check-floorplan-$(1):
+	$$(call layout_check,$(1),scripts/check_floorplan.tcl,$$(BUILD)/$(1)/4_place.odb,$$(CHECKS)/$(1)/floorplan.log,,$$(FLOORPLAN_ENV))
+
+check-flow-$(1):
+	$$(call layout_check,$(1),scripts/check_connections.tcl,$$(BUILD)/$(1)/$$(FINAL).odb,$$(CHECKS)/$(1)/connections.log,$$(CHECKS)/$(1)/connections.rpt)
+	$$(PYTHON) scripts/check_flow_reports.py --level $(1) --folder $$(BUILD)/$(1) --reports $$(FLOW_REPORTS) \
+	    --connections $$(CHECKS)/$(1)/connections.rpt --pending signoff/pending
+
+.PHONY: check-floorplan-$(1) check-flow-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call flow_check_rules,$(level))))
+
+# The bad case: reports with a hold miss, router DRC, a missing key, an unparsed line, a missing
+# stage and an unrouted net, read with a pending file that covers one miss and has a stale row.
+FLOW_BAD := tests/cases/flow_reports_bad
+check-flow-bad:
+	@mkdir -p $(CHECKS)
+	status=0; $(PYTHON) scripts/check_flow_reports.py --level bem_carrier --folder $(FLOW_BAD) --reports $(FLOW_REPORTS) \
+	    --connections $(FLOW_BAD)/connections.rpt --pending $(FLOW_BAD)/pending > $(CHECKS)/flow_bad_case.log 2>&1 || status=$$?; \
+	cat $(CHECKS)/flow_bad_case.log; \
+	for line in 'FAIL  bem_carrier 5_cts: .*5_cts.rpt is missing' 'FAIL  bem_carrier 6_route: hold_worst_slack_ns -0.012' \
+	    'FAIL  bem_carrier 6_route: drc_violations 3' 'FAIL  bem_carrier final: no drc_violations' \
+	    'FAIL  bem_carrier final: unparsed line' 'FAIL  bem_carrier connections: unrouted_nets 2' \
+	    'OPEN  bem_carrier 6_route: antenna_violations 4' 'FAIL  bem_carrier pending: row flow/bem_carrier:overflow covers nothing'; do \
+	    grep -q -- "$$line" $(CHECKS)/flow_bad_case.log || { echo "check-flow-bad: no line '$$line'"; exit 1; }; \
+	done; \
+	if [ $$status -eq 1 ]; then echo "check-flow-bad: the bad case fails, as it must"; \
+	else echo "check-flow-bad: the bad case was not refused (exit $$status)"; exit 1; fi
+
+# The floorplan check's bad case: settings that route to TopMetal2, put the pins on the west
+# edge and drop a scan chain, on the partition's placed database.
+check-floorplan-bad:
+	@mkdir -p $(CHECKS)
+	status=0; $(MAKE) -s check-floorplan-bem_carrier CHECKS=$(CHECKS)/floorplan_bad \
+	    FLOORPLAN_ENV=FLOW_SETTINGS=tests/cases/floorplan_bad_settings.tcl > $(CHECKS)/floorplan_bad_case.log 2>&1 || status=$$?; \
+	grep -E '^(FAIL|check_floorplan)' $(CHECKS)/floorplan_bad_case.log || true; \
+	for item in settings_routing_layers settings_pin_edge settings_scan_chains; do \
+	    grep -q "^FAIL $$item:" $(CHECKS)/floorplan_bad_case.log || { echo "check-floorplan-bad: $$item did not fail"; exit 1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check-floorplan-bad: the bad case fails, as it must"; \
+	else echo "check-floorplan-bad: the bad case was not refused"; exit 1; fi
+
+.PHONY: check-flow-bad check-floorplan-bad
+
+# Sign-off: early checks of the constraints on the placed DEF, and whole runs. The DEF carries
+# the stitched scan chains, so unconstrained endpoints and exceptions are judged on them too.
+# It is not remade here: a level that has not been placed fails.
+EARLY_INPUT_bem_carrier ?= $(BUILD)/bem_carrier/4_place.def
+EARLY_INPUT_darwen_bem ?= $(BUILD)/darwen_bem/4_place.def
 SIGNOFF_ONLY ?= lock,design
 
 define signoff_rules
