@@ -239,3 +239,21 @@ clean:
 
 print-%:
 	@echo $($*)
+
+# Hand-off views: the merged top GDS, the partition's abstract and timing models,
+# both levels' netlists and parasitics, the constraints and the usable macro list.
+HANDOFF := $(BUILD)/handoff
+SRAMS_USED := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+.PHONY: handoff
+handoff: layout
+	mkdir -p $(HANDOFF)
+	$(PYTHON_EXE) scripts/merge_gds.py --top $(BUILD)/darwen_bem/$(FINAL).gds \
+	    --cells $(BUILD)/bem_carrier/$(FINAL).gds $(foreach m,$(SRAMS_USED),$(shell grep '/$(m).gds$$' $(BUILD)/macros/gds.txt)) \
+	    --lef $(BUILD)/bem_carrier/bem_carrier.lef $(foreach m,$(SRAMS_USED),$(shell grep '/$(m).lef$$' $(BUILD)/macros/lef.txt)) \
+	    --out $(HANDOFF)/darwen_bem.gds
+	$(PYTHON_EXE) scripts/check_withdrawn.py --withdrawn $(BUILD)/macros/withdrawn.txt $(HANDOFF)/darwen_bem.gds
+	cp $(BUILD)/bem_carrier/bem_carrier.lef $(BUILD)/bem_carrier/bem_carrier_slow.lib \
+	    $(BUILD)/bem_carrier/bem_carrier_typ.lib $(BUILD)/bem_carrier/bem_carrier_fast.lib $(HANDOFF)/
+	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/$(FINAL).v $(HANDOFF)/$(level).v && cp $(BUILD)/$(level)/$(FINAL).spef $(HANDOFF)/$(level).spef &&) true
+	cp constraints/*.sdc $(BUILD)/macros/usable.txt $(HANDOFF)/
