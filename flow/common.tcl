@@ -64,6 +64,8 @@ set ::flow(tap_distance) 60
 set ::flow(place_density) 0.65
 set ::flow(setup_margin) 0.0
 set ::flow(hold_margin) 0.1
+set ::flow(sram_hold_margin) 0.1
+set ::flow(sram_clock_pin) A_CLK
 set ::flow(cts_cluster_size) 8
 set ::flow(cts_cluster_diameter) 60
 set ::flow(cts_buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -71,6 +73,7 @@ set ::flow(cts_max_skew) ""
 set ::flow(grt_adjustment) {Metal1 0.9 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set ::flow(antenna_cell) sg13g2_antennanp
 set ::flow(route_rounds) 3
+set ::flow(antenna_rounds) 3
 set ::flow(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set ::flow(tie_cells) {sg13g2_tiehi sg13g2_tielo}
 set ::flow(scan_map) {
@@ -192,6 +195,44 @@ proc load_stage {odb {corners ""}} {
   read_constraints
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
+  }
+}
+
+# Hold repair
+# Hold into an SRAM read up to 0.1 ns worse on extracted wires than on the
+# estimate, so each SRAM clock pin carries sram_hold_margin of extra hold
+# uncertainty while hold is repaired. A pin's uncertainty replaces its clock's,
+# so the clock's is measured first, as the slack gained with the pin's at zero.
+proc sram_hold_slack {name} {
+  set paths [find_timing_paths -path_delay min -to [get_cells $name] -group_path_count 1]
+  if {![llength $paths]} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc repair_hold {} {
+  set pins {}
+  if {$::flow(sram_hold_margin) > 0} {
+    foreach master $::flow(macros) {
+      foreach inst [instances_of $master] {
+        set name [$inst getName]
+        set pin [get_pins -quiet $name/$::flow(sram_clock_pin)]
+        set slack [sram_hold_slack $name]
+        if {$pin eq "" || $slack eq ""} {
+          continue
+        }
+        set_clock_uncertainty -hold 0.0 $pin
+        set clock_uncertainty [expr {[sram_hold_slack $name] - $slack}]
+        set_clock_uncertainty -hold [expr {$clock_uncertainty + $::flow(sram_hold_margin)}] $pin
+        lappend pins $pin
+      }
+    }
+    puts [format "hold repair: %.3f ns more at %d SRAM clock pins" $::flow(sram_hold_margin) [llength $pins]]
+  }
+  repair_timing -hold -hold_margin $::flow(hold_margin)
+  if {[llength $pins]} {
+    unset_clock_uncertainty -hold $pins
   }
 }
 

@@ -17,7 +17,7 @@ read_sdc [flow_sdc]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::flow(setup_margin)
-repair_timing -hold -hold_margin $::flow(hold_margin)
+repair_hold
 detailed_placement
 check_placement -verbose
 

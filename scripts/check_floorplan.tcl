@@ -13,6 +13,12 @@ set targets {
       {RM_IHPSG13_1P_64x64_c2_bm_bist - west}
     }
   }
+  darwen_bem {
+    halo 20.0 scan_chains 4 upright {
+      {RM_IHPSG13_1P_512x32_c2_bm_bist north}
+      {RM_IHPSG13_1P_256x64_c2_bm_bist south}
+    }
+  }
 }
 if {![dict exists $targets $::design]} {
   puts "check_floorplan: no targets for $::design"
@@ -58,10 +64,17 @@ proc um {value} {
 }
 
 # settings against the targets
-result settings_halo [expr {$::flow(halo) >= [dict get $target halo]}] \
-  "halo $::flow(halo) um, target [dict get $target halo] um"
-result settings_pin_edge [expr {$::flow(pin_edge) eq [dict get $target pin_edge]}] \
-  "pins on the $::flow(pin_edge) edge, target [dict get $target pin_edge]"
+# The top keeps the generic halo to the row cut and gives its SRAMs their own.
+set halo $::flow(halo)
+if {[info exists ::top(sram_halo)]} {
+  set halo $::top(sram_halo)
+}
+result settings_halo [expr {$halo >= [dict get $target halo]}] \
+  "halo $halo um, target [dict get $target halo] um"
+if {[dict exists $target pin_edge]} {
+  result settings_pin_edge [expr {$::flow(pin_edge) eq [dict get $target pin_edge]}] \
+    "pins on the $::flow(pin_edge) edge, target [dict get $target pin_edge]"
+}
 result settings_scan_chains [expr {[llength $::flow(scan_chains)] == [dict get $target scan_chains]}] \
   "[llength $::flow(scan_chains)] chains set, target [dict get $target scan_chains]"
 set limits_file signoff/$::design.limits.toml
@@ -76,15 +89,27 @@ result settings_routing_layers [expr {$top_layer ne "" && $::flow(max_layer) eq 
 
 # utilization on the specification's basis
 lassign [level_utilization] cells free utilization
-set goal [dict get $target utilization_pct]
-set tolerance [dict get $target utilization_tolerance]
-result utilization [expr {abs($utilization - $goal) <= $tolerance}] \
-  [format "%.1f%% (%.0f um2 of cells over %.0f um2 free of macros and halos), target %.0f%% within %.0f" \
-     $utilization $cells $free $goal $tolerance]
+if {[dict exists $target utilization_pct]} {
+  set goal [dict get $target utilization_pct]
+  set tolerance [dict get $target utilization_tolerance]
+  result utilization [expr {abs($utilization - $goal) <= $tolerance}] \
+    [format "%.1f%% (%.0f um2 of cells over %.0f um2 free of macros and halos), target %.0f%% within %.0f" \
+       $utilization $cells $free $goal $tolerance]
+} else {
+  puts [format "utilization: %.1f%% (%.0f um2 of cells over %.0f um2), no target at this level" \
+          $utilization $cells $free]
+}
 
 # halos: no cell inside a macro's halo, every macro inside the core
 set core [$block getCoreArea]
-set keepouts [macro_keepouts]
+set keepouts {}
+foreach master $::flow(macros) {
+  foreach inst [instances_of $master] {
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[um [$box xMin]] - $halo}] [expr {[um [$box yMin]] - $halo}] \
+                           [expr {[um [$box xMax]] + $halo}] [expr {[um [$box yMax]] + $halo}]]
+  }
+}
 set intruders 0
 set example ""
 foreach inst [$block getInsts] {
@@ -104,7 +129,7 @@ foreach inst [$block getInsts] {
   }
 }
 result halos [expr {$intruders == 0 && [llength $keepouts]}] \
-  "$intruders cells inside the [dict get $target halo] um halos of [llength $keepouts] macros $example"
+  "$intruders cells inside the $halo um halos of [llength $keepouts] SRAMs $example"
 
 # macros: edge, orientation and the side their pins face
 proc pin_side {inst} {
@@ -137,7 +162,7 @@ proc core_edge {inst} {
 }
 
 array set facing {north south south north east west west east}
-foreach expected [dict get $target macros] {
+foreach expected [expr {[dict exists $target macros] ? [dict get $target macros] : {}}] {
   lassign $expected master lane edge
   set found 0
   foreach inst [instances_of $master] {
@@ -156,51 +181,74 @@ foreach expected [dict get $target macros] {
   result macro_count_${master}_$lane [expr {$found > 0}] "$found placed"
 }
 
-# pins: on their edge and span, each interface group in one run
+# Upright SRAMs in the spine, in their half of the die, pins facing the
+# spine's middle
 set die [$block getDieArea]
-set positions {}
-set off_edge {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
+foreach expected [expr {[dict exists $target upright] ? [dict get $target upright] : {}}] {
+  lassign $expected master half
+  set found 0
+  foreach inst [instances_of $master] {
+    incr found
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set at_half [expr {$y > ([$die yMin] + [$die yMax]) / 2.0 ? "north" : "south"}]
+    set toward [expr {$x < ([$die xMin] + [$die xMax]) / 2.0 ? "east" : "west"}]
+    set side [pin_side $inst]
+    set upright [expr {[$inst getOrient] in {R90 R270 MXR90 MYR90}}]
+    result macro_[$inst getName] [expr {$upright && $at_half eq $half && $side eq $toward}] \
+      "[$inst getOrient] in the $at_half half (target upright, $half), pins facing $side (target $toward)"
   }
-  set box [$bterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  switch $::flow(pin_edge) {
-    east  {set ok [expr {[$box xMax] == [$die xMax]}]; set along $y}
-    west  {set ok [expr {[$box xMin] == [$die xMin]}]; set along $y}
-    north {set ok [expr {[$box yMax] == [$die yMax]}]; set along $x}
-    south {set ok [expr {[$box yMin] == [$die yMin]}]; set along $x}
+  result macro_count_$master [expr {$found > 0}] "$found placed"
+}
+
+# pins: on their edge and span, each interface group in one run
+# The top's pins lie on several edges, which check_channels.py checks.
+if {[dict exists $target pin_edge]} {
+  set positions {}
+  set off_edge {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    switch $::flow(pin_edge) {
+      east  {set ok [expr {[$box xMax] == [$die xMax]}]; set along $y}
+      west  {set ok [expr {[$box xMin] == [$die xMin]}]; set along $y}
+      north {set ok [expr {[$box yMax] == [$die yMax]}]; set along $x}
+      south {set ok [expr {[$box yMin] == [$die yMin]}]; set along $x}
+    }
+    lassign $::flow(pin_span) span_a span_b
+    set along [um $along]
+    if {!$ok || $along < min($span_a, $span_b) - 0.5 || $along > max($span_a, $span_b) + 0.5} {
+      lappend off_edge [$bterm getName]
+    }
+    set base [regsub {\[\d+\]$} [$bterm getName] ""]
+    set group ""
+    foreach {name bases} $::flow(pin_groups) {
+      if {$base in $bases} {
+        set group $name
+      }
+    }
+    lappend positions [list $along $group [$bterm getName]]
   }
-  lassign $::flow(pin_span) span_a span_b
-  set along [um $along]
-  if {!$ok || $along < min($span_a, $span_b) - 0.5 || $along > max($span_a, $span_b) + 0.5} {
-    lappend off_edge [$bterm getName]
-  }
-  set base [regsub {\[\d+\]$} [$bterm getName] ""]
-  set group ""
-  foreach {name bases} $::flow(pin_groups) {
-    if {$base in $bases} {
-      set group $name
+  result pin_edge [expr {[llength $off_edge] == 0}] \
+    "[expr {[llength $positions] - [llength $off_edge]}] of [llength $positions] pins on the $::flow(pin_edge) edge within $::flow(pin_span) [lrange $off_edge 0 4]"
+  set runs {}
+  set last ""
+  foreach position [lsort -real -index 0 $positions] {
+    set group [lindex $position 1]
+    if {$group ne $last} {
+      lappend runs $group
+      set last $group
     }
   }
-  lappend positions [list $along $group [$bterm getName]]
+  set ungrouped [expr {"" in $runs}]
+  result pin_groups [expr {!$ungrouped && [llength $runs] == [llength [lsort -unique $runs]]}] \
+    "groups along the edge: $runs"
 }
-result pin_edge [expr {[llength $off_edge] == 0}] \
-  "[expr {[llength $positions] - [llength $off_edge]}] of [llength $positions] pins on the $::flow(pin_edge) edge within $::flow(pin_span) [lrange $off_edge 0 4]"
-set runs {}
-set last ""
-foreach position [lsort -real -index 0 $positions] {
-  set group [lindex $position 1]
-  if {$group ne $last} {
-    lappend runs $group
-    set last $group
-  }
-}
-set ungrouped [expr {"" in $runs}]
-result pin_groups [expr {!$ungrouped && [llength $runs] == [llength [lsort -unique $runs]]}] \
-  "groups along the edge: $runs"
 
 # scan chains, traced back from each scan output
 set scan_cells {}

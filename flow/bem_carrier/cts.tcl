@@ -1,59 +1,87 @@
 # bem_carrier clock tree: each SRAM with its output registers
 
-# Output registers of an SRAM: flops whose data input its data outputs drive,
-# straight or through repair buffers.
+# Output registers of an SRAM: the first registers that its data outputs
+# reach, through any logic. The queue's read data passes muxes on its way to
+# the head slots, so buffers alone would find none of them.
 proc sram_registers {sram} {
-  set registers {}
-  set nets {}
-  foreach iterm [$sram getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
+  set clock_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
   }
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
+  set found {}
+  set seen [dict create $sram 1]
+  set queue [get_pins $sram/A_DOUT*]
+  while {[llength $queue]} {
+    set net [get_nets -quiet -of_objects [lindex $queue 0]]
+    set queue [lrange $queue 1 end]
+    if {$net eq ""} {
+      continue
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set cell [get_cells -of_objects $load]
+      set name [get_full_name $cell]
+      if {[dict exists $seen $name]} {
         continue
       }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match *buf* $master]} {
-        lappend nets [[$inst findITerm X] getNet]
-      } elseif {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
-        lappend registers $inst
+      dict set seen $name 1
+      if {[dict exists $clock_pins $name]} {
+        lappend found [dict get $clock_pins $name]
+      } else {
+        lappend queue {*}[get_pins -quiet -of_objects $cell -filter "direction==output"]
       }
     }
   }
-  return [lsort -unique $registers]
+  return $found
+}
+
+# The pin on the SRAM's clock net that clocks a register: its own clock pin,
+# or the input of the clock gate or buffer that drives it. Empty where the
+# register's clock comes from elsewhere.
+proc sram_side_pin {register_pin clock_net} {
+  set net [get_nets -of_objects $register_pin]
+  if {[get_full_name $net] eq $clock_net} {
+    return $register_pin
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    foreach input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction==input"] {
+      set input_net [get_nets -quiet -of_objects $input]
+      if {$input_net ne "" && [get_full_name $input_net] eq $clock_net} {
+        return $input
+      }
+    }
+  }
+  return ""
 }
 
 # Each SRAM's clock pin and its output registers get a buffer of their own,
 # kept through the tree, so that the tree balances them as one branch.
+# Registers behind a clock gate join through the gate's clock input.
 proc cts_setup {} {
   set ::sram_groups {}
   foreach master [list $::flow(bank_master) $::flow(queue_master)] {
-    foreach sram [instances_of $master] {
-      set clock_net [[$sram findITerm A_CLK] getNet]
-      set pins [list "[$sram getName]/A_CLK"]
+    foreach inst [instances_of $master] {
+      set sram [$inst getName]
+      set clock_net [get_full_name [get_nets -of_objects [get_pins $sram/A_CLK]]]
+      set loads [dict create [get_full_name [get_pins $sram/A_CLK]] [get_pins $sram/A_CLK]]
+      set registers [sram_registers $sram]
       set skipped 0
-      foreach register [sram_registers $sram] {
-        if {[[$register findITerm CLK] getNet] eq $clock_net} {
-          lappend pins "[$register getName]/CLK"
-        } else {
+      foreach register $registers {
+        set pin [sram_side_pin $register $clock_net]
+        if {$pin eq ""} {
           incr skipped
+        } else {
+          dict set loads [get_full_name $pin] $pin
         }
       }
       if {$skipped} {
-        puts "WARNING: $skipped output registers of [$sram getName] are on another clock net"
+        puts "WARNING: $skipped output registers of $sram are clocked from outside its clock net"
       }
-      set name [string map {\\ "" [ _ ] _ . _} [$sram getName]]
+      set name [string map {\\ "" [ _ ] _ . _} $sram]
       set buffer [insert_buffer -buffer_cell $::flow(sram_clock_buffer) \
-        -load_pins [get_pins $pins] -buffer_name ${name}_clock -net_name ${name}_clock]
+        -load_pins [dict values $loads] -buffer_name ${name}_clock -net_name ${name}_clock]
       set_dont_touch $buffer
-      dict set ::sram_groups [$sram getName] $pins
-      puts "[$sram getName]: clock pin and [expr {[llength $pins] - 1}] output registers under [get_full_name $buffer]"
+      dict set ::sram_groups $sram [concat [list $sram/A_CLK] [lmap pin $registers {get_full_name $pin}]]
+      puts "$sram: clock pin and [llength $registers] output registers ([expr {[dict size $loads] - 1}] clock loads) under [get_full_name $buffer]"
     }
   }
 }

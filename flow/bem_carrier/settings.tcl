@@ -64,7 +64,10 @@ set ::flow(setup_margin) 0.05
 set ::flow(hold_margin) 0.1
 
 # Clock tree
+# Bounded at 0.2 ns the tree spent its skew on timing, and the queue's head
+# slots spread 0.2 ns from the queue's clock pin at the top. At 0.1 ns each
+# SRAM group stays within about 0.07 ns, for under 0.1 ns of setup slack.
 set ::flow(cts_cluster_size) 8
-set ::flow(cts_max_skew) 0.2
+set ::flow(cts_max_skew) 0.1
 set ::flow(sram_skew) 0.2
 set ::flow(sram_clock_buffer) sg13g2_buf_8

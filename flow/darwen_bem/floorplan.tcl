@@ -47,18 +47,27 @@ proc place_macros {} {
     error "expected one plan and two terminal SRAMs, found [llength $plan] and [llength $terminal]"
   }
   lassign $::flow(die_area) die_x0 die_y0 die_x1 die_y1
-  set west_x [snap [expr {$spine_west + $::top(sram_gap)}] 0.48 ceil]
 
+  # Each pin edge lies on a Metal2 track, which the pins' ends then cover, so
+  # that the next track is a whole pitch away. With the first track 0.26 um
+  # beyond the edge, a via on it came within 0.19 um of the neighbouring pin,
+  # under the Metal2 spacing of 0.21 um. The bottom edges keep to the Metal3
+  # pitch.
+  set west_edge [expr {$spine_west + $::top(sram_gap)}]
   set inst [lindex $plan 0]
   set length [microns [[$inst getMaster] getWidth]]
+  set depth [microns [[$inst getMaster] getHeight]]
+  set x [format %.3f [expr {[snap [expr {$west_edge + $depth}] 0.48 ceil] - $depth}]]
   set y [snap [expr {$die_y1 - $::top(plan_sram_top_gap) - $length}] 0.42 floor]
-  place_sram $inst $west_x $y R90
+  place_sram $inst $x $y R90
 
   set inst [lindex $terminal 0]
   set depth [microns [[$inst getMaster] getHeight]]
+  set west_x [format %.3f [expr {[snap [expr {$west_edge + $depth}] 0.48 ceil] - $depth}]]
   set east_x [snap [expr {$spine_east - $::top(sram_gap) - $depth}] 0.48 floor]
-  place_sram [lindex $terminal 0] $west_x $::top(terminal_sram_bottom) R90
-  place_sram [lindex $terminal 1] $east_x $::top(terminal_sram_bottom) R270
+  set bottom [snap $::top(terminal_sram_bottom) $::top(track_y) ceil]
+  place_sram [lindex $terminal 0] $west_x $bottom R90
+  place_sram [lindex $terminal 1] $east_x $bottom R270
 }
 
 proc place_sram {inst x y orientation} {
