@@ -40,7 +40,8 @@ foreach block $::flow(blocks) {
 }
 set stream_script $::build_dir/stream_gds.py
 set handle [open $stream_script w]
-puts $handle {import sys
+puts $handle {import re
+import sys
 import klayout.db as db
 
 top_name, def_file, gds_file, layer_map = sys.argv[1:5]
@@ -58,6 +59,35 @@ for name in gds_files:
 top = layout.cell(top_name)
 if top is None:
     sys.exit("no cell " + top_name + " in " + def_file)
+
+# The DEF reader places a hardened block's mirrored copies as if the block had no
+# size, so every block instance is placed again here from the DEF: the location is
+# the lower-left corner of the oriented outline.
+orientations = {"N": db.Trans.R0, "S": db.Trans.R180, "W": db.Trans.R90, "E": db.Trans.R270,
+                "FN": db.Trans.M90, "FS": db.Trans.M0, "FW": db.Trans.M45, "FE": db.Trans.M135}
+blocks = set(sys.argv[7].split()) if len(sys.argv) > 7 else set()
+placements = []
+if blocks:
+    with open(def_file) as handle:
+        text = handle.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    pattern = r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)"
+    for name, master, x, y, orientation in re.findall(pattern, section):
+        if master in blocks:
+            placements.append((master, int(x) / units, int(y) / units, orientation))
+    for master in blocks:
+        index = layout.cell_by_name(master)
+        for inst in list(top.each_inst()):
+            if inst.cell_index == index:
+                inst.delete()
+    for master, x, y, orientation in placements:
+        cell = layout.cell(master)
+        rotation = db.DTrans(orientations[orientation], 0, 0)
+        outline = cell.dbbox().transformed(rotation)
+        place = db.DTrans(orientations[orientation], x - outline.left, y - outline.bottom)
+        top.insert(db.DCellInstArray(cell.cell_index(), place))
+    print("placed", len(placements), "block instances from the DEF")
 empty = sorted({layout.cell(index).name for index in top.each_child_cell() if layout.cell(index).is_empty()})
 if empty:
     sys.exit("cells without layout: " + " ".join(empty))
@@ -67,5 +97,9 @@ layout.write(gds_file)
 print("wrote", gds_file)
 }
 close $handle
+set block_masters {}
+foreach block $::flow(blocks) {
+  lappend block_masters [file rootname [file tail [dict get $block lef]]]
+}
 exec $::env(PYTHON_EXE) $stream_script $::design $::build_dir/final.def $::build_dir/final.gds \
-  $::flow(layer_map) [join $lefs] [join $gds] >@ stdout 2>@ stderr
+  $::flow(layer_map) [join $lefs] [join $gds] [join $block_masters] >@ stdout 2>@ stderr
