@@ -22,9 +22,17 @@ foreach block $::flow(blocks) {
 read_def $def
 
 # The rails and lower straps would hide the cells.
+set hidden {Metal1 Metal2 Metal3 Metal4}
+if {[info exists ::env(PICTURE_HIDE)]} {
+  lappend hidden {*}$::env(PICTURE_HIDE)
+}
+set width 800
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
 set options {}
-foreach layer {Metal1 Metal2 Metal3 Metal4} {
+foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -width 800 {*}$options $picture
+save_image -width $width {*}$options $picture
 puts "picture: $picture"
