@@ -4,3 +4,5 @@ synthesis-1,5c630a3,darwen_bem,synthesis,-0.518,-34.5,,,,697715,22925,"partition
 carrier-layout-1,a7a9f40,bem_carrier,final,0.000,0.0,0.043,0,0,617259,39302,"first outline 1051.68 x 1260.00; utilization 80.3% against 62%"
 carrier-layout-2,43abf0f,bem_carrier,final,0.000,0.0,0.045,0,0,541509,,"outline 1098.72 x 1316.70; utilization 61.5%; worst slack +0.537"
 top-layout-1,5c630a3,darwen_bem,final,0.000,0.0,0.001,0,1,564531,,"spine 414.24 um, die 6.98 mm2; 240 antenna violations; flat skew 0.338 ns"
+layout-3,c04427e,bem_carrier,final,0.000,0.0,0.111,0,0,580251,,"rebuilt after closure fixes; utilization 61.8%; worst slack +0.453"
+layout-3,c04427e,darwen_bem,final,0.000,0.0,0.071,0,0,562936,,"0 antenna, 0 DRC; flat: setup +0.089, hold +0.225, skew 0.263 ns, insertion 2.14 to 2.40 ns"
