@@ -13,7 +13,7 @@ SIM_CELLS := -v $(CELL_VERILOG)/sg13g2_udp.v -v $(CELL_VERILOG)/sg13g2_stdcell.v
 
 .PHONY: verify scan-shift-bem_carrier scan-shift-darwen_bem scan-shift-bad reset-x reset-x-bad power-ratio power-ratio-bad
 
-verify: scan-shift-bem_carrier scan-shift-darwen_bem scan-shift-bad reset-x reset-x-bad power-ratio power-ratio-bad
+verify: lane-latency scan-shift-bem_carrier scan-shift-darwen_bem scan-shift-bad reset-x reset-x-bad power-ratio power-ratio-bad
 
 # The chain lengths come from the netlist. Where the level's placement log is older than
 # the netlist, so from the same run, its stitch summary must agree with them.
@@ -143,3 +143,12 @@ power-ratio: $(foreach run,$(POWER_RUNS),$(POWER)/$(run).activity)
 # bad case: the workload's activity given as idle
 power-ratio-bad: $(foreach run,$(POWER_RUNS),$(POWER)/$(run).activity)
 	$(call power_ratio,$(VERIFY)/power_bad,workload,idle,1)
+
+# Lane bench: waveform address to interpolator window, at most 4 cycles
+.PHONY: lane-latency
+lane-latency:
+	@mkdir -p $(VERIFY)/lane
+	printf '%s\n' model/bem_model_pkg.sv $(call design_files,bem_carrier) tests/lane_tb.sv $(SIM_CELLS) > $(VERIFY)/lane/lane.f
+	$(POPPY) sim -f $(VERIFY)/lane/lane.f --top lane_tb --seed $(VERIFY_SEED) > $(VERIFY)/lane/lane.log 2>&1 || { tail -20 $(VERIFY)/lane/lane.log; exit 1; }
+	grep -E 'latency|FIGURE' $(VERIFY)/lane/lane.log || true
+	tail -1 $(VERIFY)/lane/lane.log | grep -q 'BENCH PASS' || { tail -20 $(VERIFY)/lane/lane.log; echo "lane bench: no BENCH PASS"; exit 1; }
