@@ -572,6 +572,10 @@ every sample-clock sink of both levels, measured flat, is at most 0.7 ns. Each
 SRAM's clock pin and its output registers hang under one parent buffer, with at
 most 0.2 ns of skew among them.
 
+In layout 3 the partition's tree took 1.6 to 1.7 ns and met the partition's
+clock pin 0.66 to 0.69 ns after ``clk_sample``, so flat insertion delay was 2.14
+to 2.40 ns and skew over every sample-clock sink 0.263 ns (runs/layout-3.rst).
+
 Port budgets count from the mean clock arrival at the port registers. With the
 DAC output budget of 3.5 ns the DAC register's clock-to-output and wire must fit
 in 7.843 - 3.5 - 0.235 = 4.1 ns after that arrival, and ``corr_ready`` in
@@ -634,33 +638,50 @@ so every partition's pins, on one long edge, face the spine. The interface pins
 sit at the end of that edge nearest the die centre, so the four carrier sums
 meet in the combiner at the centre of the spine.
 
-.. list-table:: First floorplan
+.. list-table:: Floorplan at RTL freeze
    :header-rows: 1
 
    * - block
      - size
      - content
    * - ``bem_carrier``
-     - 1,050 x 1,260 um (1.2:1)
+     - 1,098.72 x 1,316.70 um (1.2:1)
      - lane 0's banks along the north edge, lane 1's along the south edge, pins
        facing inward; the 64x64 queue upright along the outer long edge; port
        registers and lane sum at the pin edge
    * - spine
-     - about 460 um wide
+     - 414.24 um wide
      - AHB front end, registers and plan SRAM (upright) at the north; scheduler
        and time base toward the centre; combiner and clock root at the centre;
        terminal unit and its two SRAMs, upright, in the south half
    * - die
-     - about 2,560 x 2,560 um (6.6 mm2)
+     - 2,611.68 x 2,672.46 um (6.98 mm2)
      - limit 7 mm2
 
 Utilization is the area of every placed standard cell (fill and decap aside)
 over the core less the macros and their 20 um halos, and the target is 62% in
-each partition. The partition size comes from about 0.55 mm2 of cells after
-repair at 62%, plus 0.37 mm2 of macros and 0.06 mm2 of halos. The horizontal
-channel between stacked partitions is at most 40 um wide.
+each partition. The horizontal channel between stacked partitions is 39.06 um,
+within the limit of 40 um.
+
+The outline was derived from the placed design. The first partition, 1,051.68 x
+1,260 um, finished at 80.3% because each lane synthesized to 17,600 cells
+instead of the planned 11,000. With the narrowed lanes (14,700 cells) a trial
+outline of 1,092.48 x 1,309.14 um placed at 60.9%, and the tree and routing add
+about 2.6 points, so the partition was set 6 um wider and 7.6 um taller. It
+finishes at 61.8%. Four such partitions with the planned 460 um spine would
+make a 7.10 mm2 die, so the spine was narrowed to 414.24 um, which still routes
+with no overflow. The records are runs/carrier-layout-1.rst,
+runs/carrier-layout-2.rst and runs/top-layout-1.rst.
 
 Partitions route on Metal1 to TopMetal1, with Metal5 straps across their SRAMs
 and supply pins on TopMetal1. The top adds TopMetal2 across the die. The static
 IR drop limit of 3% per rail is shared, 1.5% inside a partition and 1.5% at the
 top.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 9142de4, when every bench run passed and the bench
+reached 99.1% of lines and 98.4% of branches (runs/signoff-carrier-1.rst). A
+later change to the RTL needs a reason from a report, a review finding or a
+failing test, and is listed here with it. None has been made since.
