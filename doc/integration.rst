@@ -44,7 +44,11 @@ Resets
 ------
 
 Both resets are active low and may assert at any time. A reset of one domain
-alone leaves the other running. While the sample domain is in reset the DAC
+alone leaves the other running. ``rst_sample_n`` is synchronized inside the block
+in each domain. ``rst_fabric_n`` also reaches the AHB slave's own flip-flops
+directly, so that a transfer in the first cycle after the release is seen. The
+chip's reset controller must therefore release ``rst_fabric_n`` on ``clk_fabric``,
+as it does for the AHB master, and its release is timed against ``clk_fabric``. While the sample domain is in reset the DAC
 outputs read zero, ``dac_valid`` is low, ``corr_ready`` is low and AHB accesses
 end with ERROR. SRAM contents survive either reset, so the waveform library,
 plan and terminal table need not be reloaded.
