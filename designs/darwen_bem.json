@@ -69,7 +69,8 @@
       "+test=corrections",
       "+test=backtoback",
       "+test=collisions",
-      "+test=slip"
+      "+test=slip",
+      "+test=ordering"
     ]
   },
   "spec": "doc/specification.rst",
