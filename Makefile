@@ -201,6 +201,28 @@ check-floorplan-bad:
 
 .PHONY: check-flow-bad check-floorplan-bad
 
+# Flat timing of the whole hierarchy at the slow corner: both final netlists, every partition copy
+# with its parasitics. It checks setup and hold slack, the insertion delay and skew over every
+# sample-clock sink and the local skew at each SRAM. The bad case holds the same layout to limits
+# it cannot meet and must fail on each of them.
+FLAT := $(BUILD)/flat_timing
+flat-timing: $(BUILD)/darwen_bem/stamps/finish.done
+	$(call layout_check,darwen_bem,scripts/flat_timing.tcl,$(BUILD)/darwen_bem/$(FINAL).odb,$(FLAT)/flat_timing.log,,FLAT_REPORT_DIR=$(FLAT)/reports $(FLAT_ENV))
+	grep -E '^(worst|clk_sample)' $(FLAT)/flat_timing.log
+
+flat-timing-bad: $(BUILD)/darwen_bem/stamps/finish.done
+	@mkdir -p $(FLAT)
+	status=0; $(MAKE) -s flat-timing FLAT=$(FLAT)/bad_case \
+	    FLAT_ENV="FLAT_LATENCY_LIMIT=1.0 FLAT_SKEW_LIMIT=0.05 FLAT_LOCAL_SKEW_LIMIT=0.001" > $(FLAT)/bad_case.log 2>&1 || status=$$?; \
+	grep -E '^(FAIL|flat timing)' $(FLAT)/bad_case/flat_timing.log || true; \
+	for line in 'FAIL: insertion delay' 'FAIL: skew' 'FAIL: .*local skew' 'flat timing: FAIL'; do \
+	    grep -q -- "^$$line" $(FLAT)/bad_case/flat_timing.log || { echo "flat-timing-bad: no line '$$line'"; exit 1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "flat-timing-bad: the bad case fails, as it must"; \
+	else echo "flat-timing-bad: the bad case was not refused"; exit 1; fi
+
+.PHONY: flat-timing flat-timing-bad
+
 # Sign-off: early checks of the constraints on the placed DEF, and whole runs. The DEF carries
 # the stitched scan chains, so unconstrained endpoints and exceptions are judged on them too.
 # It is not remade here: a level that has not been placed fails.

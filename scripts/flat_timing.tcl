@@ -42,11 +42,18 @@ foreach path $inputs {
 file mkdir $report_dir
 
 # libraries, slow corner
+# The flow and sign-off read the flow platform's copy of the cell library and of a macro's view
+# where it has one, so this does too. The kit's own cell library is a later revision and reads
+# about 0.35 ns slower on the partition's worst path; FLAT_CELL_LIB selects it.
+set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach lib [lsort [glob $kit/sg13g2_sram/lib/RM_IHPSG13_1P_*_slow_1p08V_125C.lib]] {
-  if {[regexp {_(512x32|256x64|64x64)_} $lib]} {
-    read_liberty $lib
+read_liberty [setting FLAT_CELL_LIB $platform_lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach size {512x32 256x64 64x64} {
+  set view RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
+  if {[file readable $platform_lib/$view]} {
+    read_liberty $platform_lib/$view
+  } else {
+    read_liberty $kit/sg13g2_sram/lib/$view
   }
 }
 
