@@ -124,7 +124,7 @@ foreach flop $flops {
 # put on the output pin that drives the net of that name in the netlist. Every file
 # of one level has the same names, so each file replaces the whole of the one before.
 proc apply_activity {path} {
-  global clock input_ports nets flop_outputs
+  global clock_name input_ports nets flop_outputs
   set counts [dict create names 0 ports 0 nets 0 flops 0 missed 0]
   set handle [open $path]
   while {[gets $handle line] >= 0} {
@@ -138,7 +138,7 @@ proc apply_activity {path} {
     lassign $line name activity duty
     dict incr counts names
     if {[dict exists $input_ports $name]} {
-      set_power_activity -input_ports [dict get $input_ports $name] -activity $activity -duty $duty -clock $clock
+      set_power_activity -input_ports [dict get $input_ports $name] -activity $activity -duty $duty -clock $clock_name
       dict incr counts ports
       continue
     }
@@ -150,7 +150,7 @@ proc apply_activity {path} {
       dict incr counts missed
       continue
     }
-    set_power_activity -pins $drivers -activity $activity -duty $duty -clock $clock
+    set_power_activity -pins $drivers -activity $activity -duty $duty -clock $clock_name
     dict incr counts nets
     foreach pin $drivers {
       if {[dict exists $flop_outputs [get_full_name $pin]]} {
