@@ -7,3 +7,4 @@ top-layout-1,5c630a3,darwen_bem,final,0.000,0.0,0.001,0,1,564531,,"spine 414.24 
 layout-3,c04427e,bem_carrier,final,0.000,0.0,0.111,0,0,580251,,"rebuilt after closure fixes; utilization 61.8%; worst slack +0.453"
 layout-3,c04427e,darwen_bem,final,0.000,0.0,0.071,0,0,562936,,"0 antenna, 0 DRC; flat: setup +0.089, hold +0.225, skew 0.263 ns, insertion 2.14 to 2.40 ns"
 power-1,c04427e,all,power,,,,,,,,"idle/full 13.5% (estimate); was 20.4% before the queue gate"
+power-2,4b869c4,all,power,,,,,,,,"idle/full 13.4% on layout 3 (estimate, typical corner)"
