@@ -13,7 +13,7 @@ SIM_CELLS := -v $(CELL_VERILOG)/sg13g2_udp.v -v $(CELL_VERILOG)/sg13g2_stdcell.v
 
 .PHONY: verify scan-shift-bem_carrier scan-shift-darwen_bem scan-shift-bad reset-x reset-x-bad power-ratio power-ratio-bad
 
-verify: lane-latency scan-shift-bem_carrier scan-shift-darwen_bem scan-shift-bad reset-x reset-x-bad power-ratio power-ratio-bad
+verify: lane-latency lane-latency-bad scan-shift-bem_carrier scan-shift-darwen_bem scan-shift-bad reset-x reset-x-bad power-ratio power-ratio-bad
 
 # The chain lengths come from the netlist. Where the level's placement log is older than
 # the netlist, so from the same run, its stitch summary must agree with them.
@@ -144,11 +144,22 @@ power-ratio: $(foreach run,$(POWER_RUNS),$(POWER)/$(run).activity)
 power-ratio-bad: $(foreach run,$(POWER_RUNS),$(POWER)/$(run).activity)
 	$(call power_ratio,$(VERIFY)/power_bad,workload,idle,1)
 
-# Lane bench: waveform address to interpolator window, at most 4 cycles
-.PHONY: lane-latency
+# Lane bench: waveform address to interpolator window, at most 4 cycles. The bad case asks for
+# 2 cycles, which the design cannot meet, and must fail.
+LANE := $(VERIFY)/lane
+define lane_bench
+	@mkdir -p $(LANE)
+	printf '%s\n' model/bem_model_pkg.sv $(call design_files,bem_carrier) tests/lane_tb.sv $(SIM_CELLS) > $(LANE)/lane.f
+	$(POPPY) sim -f $(LANE)/lane.f --top lane_tb --seed $(VERIFY_SEED) $(2) > $(LANE)/$(1).log 2>&1 || { tail -20 $(LANE)/$(1).log; exit 1; }
+	grep -E 'latency|interpolator' $(LANE)/$(1).log || true
+endef
+
+.PHONY: lane-latency lane-latency-bad
 lane-latency:
-	@mkdir -p $(VERIFY)/lane
-	printf '%s\n' model/bem_model_pkg.sv $(call design_files,bem_carrier) tests/lane_tb.sv $(SIM_CELLS) > $(VERIFY)/lane/lane.f
-	$(POPPY) sim -f $(VERIFY)/lane/lane.f --top lane_tb --seed $(VERIFY_SEED) > $(VERIFY)/lane/lane.log 2>&1 || { tail -20 $(VERIFY)/lane/lane.log; exit 1; }
-	grep -E 'latency|FIGURE' $(VERIFY)/lane/lane.log || true
-	tail -1 $(VERIFY)/lane/lane.log | grep -q 'BENCH PASS' || { tail -20 $(VERIFY)/lane/lane.log; echo "lane bench: no BENCH PASS"; exit 1; }
+	$(call lane_bench,lane)
+	tail -1 $(LANE)/lane.log | grep -q 'BENCH PASS' || { tail -20 $(LANE)/lane.log; echo "lane bench: no BENCH PASS"; exit 1; }
+
+lane-latency-bad:
+	$(call lane_bench,lane_bad,+limit=2)
+	tail -1 $(LANE)/lane_bad.log | grep -q 'BENCH FAIL' || { echo "lane bench bad case: not refused"; exit 1; }
+	echo "lane bench bad case: fails, as it must"
