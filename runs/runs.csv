@@ -8,3 +8,4 @@ layout-3,c04427e,bem_carrier,final,0.000,0.0,0.111,0,0,580251,,"rebuilt after cl
 layout-3,c04427e,darwen_bem,final,0.000,0.0,0.071,0,0,562936,,"0 antenna, 0 DRC; flat: setup +0.089, hold +0.225, skew 0.263 ns, insertion 2.14 to 2.40 ns"
 power-1,c04427e,all,power,,,,,,,,"idle/full 13.5% (estimate); was 20.4% before the queue gate"
 power-2,4b869c4,all,power,,,,,,,,"idle/full 13.4% on layout 3 (estimate, typical corner)"
+signoff-carrier-2,4b869c4,bem_carrier,signoff,0.420,0.0,0.050,0,0,580251,33284,"SIGNOFF PASS; 41 min; mutants 90%; coverage 99.1% lines, 98.4% branches"
