@@ -36,9 +36,20 @@ The port budgets of the specification (DAC stream 3.5 ns, correction input
 3.9 ns, network clock reference 3.1 ns, AHB-Lite 8 ns each way) count from the
 mean clock arrival at the block's port registers. The chip's clock tree must
 therefore deliver ``clk_sample`` to the DAC interface and to the hub receive
-path with the block's insertion delay (about 5 ns at the slow corner), or the
-budgets shrink by the difference. The same holds for ``clk_fabric`` and the
+path with the block's insertion delay (2.11 to 2.37 ns from the ``clk_sample`` pin to
+the sinks at the slow corner, flat timing of layout 3), or the budgets shrink by
+the difference. The same holds for ``clk_fabric`` and the
 AHB master.
+
+Timing views and the cell library
+---------------------------------
+
+The layout, the partition's timing models and the sign-off were all timed with
+the flow platform's copy of the standard-cell Liberty (revision 0.1.3). The
+kit's own copy is a later revision (0.1.4) and is slower on the partition's
+worst path: flat setup slack at the slow corner is +0.453 ns with the first and
++0.089 ns with the second. A chip timed with the later revision still meets the
+sample clock, with that smaller margin.
 
 Resets
 ------
