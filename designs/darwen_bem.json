@@ -70,7 +70,8 @@
       "+test=backtoback",
       "+test=collisions",
       "+test=slip",
-      "+test=ordering"
+      "+test=ordering",
+      "+test=plan256"
     ]
   },
   "spec": "doc/specification.rst",
