@@ -167,6 +167,9 @@ The burst at the head of the store is assigned in the cycle in which local time
 reaches ``S - ASSIGN_LEAD``, with ``ASSIGN_LEAD`` = 64 cycles. Because every
 burst with an earlier start was walked at least ``WALK_LEAD - ASSIGN_LEAD``
 cycles before this one could be assigned, assignment happens in start order.
+Bursts with equal S stay in the store in walk order and are assigned in that
+order, so of two equal starts on a carrier with both lanes free, the one walked
+first takes lane 0.
 
 Each lane l of carrier c has ``busy_until[c][l]``, reset to local time. Lane l
 is free for a burst at S when ``busy_until <= S``. The lowest free lane is taken,
