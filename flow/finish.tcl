@@ -54,8 +54,13 @@ config.map_file = layer_map
 config.macro_resolution_mode = 2
 layout = db.Layout()
 layout.read(def_file, options)
+# A cell already filled from an earlier file keeps its layout: a block's GDS holds
+# its own copies of the library cells and vias, which would otherwise be added
+# to them a second time.
+gds_options = db.LoadLayoutOptions()
+gds_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
 for name in gds_files:
-    layout.read(name)
+    layout.read(name, gds_options)
 top = layout.cell(top_name)
 if top is None:
     sys.exit("no cell " + top_name + " in " + def_file)
@@ -93,7 +98,9 @@ if empty:
     sys.exit("cells without layout: " + " ".join(empty))
 for cell in [cell for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]:
     cell.prune_cell()
-layout.write(gds_file)
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print("wrote", gds_file)
 }
 close $handle
