@@ -10,3 +10,5 @@ power-1,c04427e,all,power,,,,,,,,"idle/full 13.5% (estimate); was 20.4% before t
 power-2,4b869c4,all,power,,,,,,,,"idle/full 13.4% on layout 3 (estimate, typical corner)"
 signoff-carrier-2,4b869c4,bem_carrier,signoff,0.420,0.0,0.050,0,0,580251,33284,"SIGNOFF PASS; 41 min; mutants 90%; coverage 99.1% lines, 98.4% branches"
 flat-timing-2,a82e634,darwen_bem,flat,0.453,0.0,0.292,,,,,"layout 3 with the platform Liberty; +0.089 with the kit revision 0.1.4; skew 0.259 ns; insertion 2.11 to 2.37 ns"
+signoff-top-1,8faccfa,darwen_bem,signoff,0.551,0.0,0.060,0,,562936,22822,"SIGNOFF FAIL: drc out of memory, lvs and levels without the partition run; 27 passed"
+signoff-carrier-3,7d976db,bem_carrier,signoff,0.420,0.0,0.050,0,0,580251,33284,"SIGNOFF PASS; 15 min; repeated at c60bbc3 (run 4), SIGNOFF PASS"

@@ -50,7 +50,7 @@ holds the figures below.
 
 Gate simulation passed in every run, which confirms the fix of commit 9142de4.
 The mutant figure rose with the ordering run of commit 4b869c4. Six mutants
-still survive and are listed in the README: host-idle and first-flag faults in
+still survive and are listed in the README (Open): host-idle and first-flag faults in
 the wave fetch, the pair-stage term of its busy output, the lane range and
 host-idle terms of the partition's waveform write path, and the mixer reset term
 of the lane wake.
