@@ -239,12 +239,24 @@ signoff-only-$(1):
 	    --out $$(BUILD)/signoff_only/$(1)/$$(subst $$(comma),_,$$(SIGNOFF_ONLY))
 
 signoff-$(1):
-	$$(SIGNOFF) run signoff/$(1).toml -j $$(THREADS)
+	$$(SIGNOFF) run signoff/$(1).toml -j $$(or $$(SIGNOFF_JOBS_$(1)),$$(THREADS))
 
 .PHONY: early-$(1) signoff-only-$(1) signoff-$(1)
 endef
 comma := ,
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
+
+# The whole sign-off: both levels from the sources to GDS, the command at each level (the
+# partition first, since the top reads its report) and the project's own checks. The top's
+# flat DRC takes about 14 GB a job, so it runs with fewer jobs.
+SIGNOFF_JOBS_darwen_bem ?= 4
+
+signoff: layout
+	$(MAKE) signoff-bem_carrier
+	$(MAKE) signoff-darwen_bem
+	$(MAKE) verify flat-timing
+
+.PHONY: signoff
 
 # testbench: in Verilator as sign-off runs it, or in the simulator directly
 bench:
