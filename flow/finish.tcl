@@ -25,18 +25,21 @@ stage_report final drc_violations $violations \
   global_route_overflow_gcells [report_value 6_route global_route_overflow_gcells]
 
 # GDS: the DEF streamed with the cells' and macros' own layouts
+# A block's GDS is read ahead of the SRAMs, so that the block keeps its own copy of
+# every cell inside it. The SRAM files share cell names whose contents differ in
+# their instance names and outline layer, and a later file's copy is skipped.
 set lefs [list $::flow(tech_lef) $::flow(cell_lef)]
 set gds [list $::flow(cell_gds)]
-foreach macro $::flow(macros) {
-  lappend lefs [macro_view $macro lef]
-  lappend gds [macro_view $macro gds]
-}
 foreach block $::flow(blocks) {
   if {![dict exists $block gds]} {
     error "block [dict get $block lef] has no gds in the settings"
   }
   lappend lefs [dict get $block lef]
   lappend gds [dict get $block gds]
+}
+foreach macro $::flow(macros) {
+  lappend lefs [macro_view $macro lef]
+  lappend gds [macro_view $macro gds]
 }
 set stream_script $::build_dir/stream_gds.py
 set handle [open $stream_script w]
