@@ -60,9 +60,29 @@ layout.read(def_file, options)
 # A cell already filled from an earlier file keeps its layout: a block's GDS holds
 # its own copies of the library cells and vias, which would otherwise be added
 # to them a second time.
+#
+# Each DEF defines its own vias, and a block's via can share a name with one of
+# ours while its shapes differ: ours is renamed before the block's GDS is read.
+def shapes(cell):
+    owner = cell.layout()
+    return {(owner.get_info(index).layer, owner.get_info(index).datatype): db.Region(cell.shapes(index))
+            for index in owner.layer_indexes() if not cell.shapes(index).is_empty()}
+
+def same_shapes(first, second):
+    first, second = shapes(first), shapes(second)
+    return first.keys() == second.keys() and all((first[key] ^ second[key]).is_empty() for key in first)
+
+own_vias = {cell.name for cell in layout.each_cell() if cell.name.startswith("VIA_")}
 gds_options = db.LoadLayoutOptions()
 gds_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
 for name in gds_files:
+    incoming = db.Layout()
+    incoming.read(name)
+    for cell in incoming.each_cell():
+        ours = layout.cell(cell.name)
+        if cell.name in own_vias and ours is not None and not same_shapes(ours, cell):
+            print("renamed", cell.name, "of", top_name, "ahead of", name)
+            ours.name = top_name + "_" + cell.name
     layout.read(name, gds_options)
 top = layout.cell(top_name)
 if top is None:
