@@ -26,3 +26,8 @@ README's open list.
 Run 4 repeats run 3 at commit c60bbc3, whose only change is that GDS files are
 written without timestamps, so that the partition's GDS judged here is the file
 that the top reads.
+
+Run 5 repeats run 3 at commit 6b815a6 on layout 3 rebuilt from a clean build
+area (15 minutes, SIGNOFF PASS, 28 passed, same figures). The later GDS
+changes of commits 3aab5bb and 4f06157 alter only the top's stream, and the
+partition's GDS stayed the same file, byte for byte.
