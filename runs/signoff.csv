@@ -29,7 +29,7 @@ darwen_bem,exceptions,16
 darwen_bem,hold_slack_ns,0.060446
 darwen_bem,max_delays_ns,17.843
 darwen_bem,period_ns,7.843
-darwen_bem,power_mw,19.2272
+darwen_bem,power_mw,50.5944
 darwen_bem,setup_slack_ns,0.551019
 darwen_bem,start_latency_spread_cycles,0
 darwen_bem,synth_cells,22822

@@ -60,7 +60,44 @@ proc carrier_diodes {} {
   }
 }
 
+# The deck asks 5 um between a TopMetal2 wire and a line wider than 2.5 um over
+# a parallel run of 50 um, which the technology rules given to the router leave
+# out. Each TopMetal2 strap therefore gets a 5 um obstruction along both long
+# sides, and signal wires stay outside it.
+proc strap_keepouts {} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer TopMetal2]
+  set keep [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} {
+          continue
+        }
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        if {$x1 - $x0 >= $y1 - $y0} {
+          odb::dbObstruction_create $block $layer $x0 [expr {$y0 - $keep}] $x1 $y0
+          odb::dbObstruction_create $block $layer $x0 $y1 $x1 [expr {$y1 + $keep}]
+        } else {
+          odb::dbObstruction_create $block $layer [expr {$x0 - $keep}] $y0 $x0 $y1
+          odb::dbObstruction_create $block $layer $x1 $y0 [expr {$x1 + $keep}] $y1
+        }
+        incr count
+      }
+    }
+  }
+  puts "strap_keepouts: TopMetal2 obstructions beside $count straps"
+}
+
 proc route_setup {} {
+  strap_keepouts
   set ::top(diodes) 0
   port_diodes
   set ports $::top(diodes)
