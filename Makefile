@@ -291,3 +291,11 @@ handoff: layout
 	    $(BUILD)/bem_carrier/bem_carrier_typ.lib $(BUILD)/bem_carrier/bem_carrier_fast.lib $(HANDOFF)/
 	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/$(FINAL).v $(HANDOFF)/$(level).v && cp $(BUILD)/$(level)/$(FINAL).spef $(HANDOFF)/$(level).spef &&) true
 	cp constraints/*.sdc $(BUILD)/macros/usable.txt $(HANDOFF)/
+
+# Layout pictures for the README, drawn from each level's final GDS with the kit's layer colours
+LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+.PHONY: pictures
+pictures: layout
+	$(foreach level,$(LEVELS),$(PYTHON_EXE) scripts/gds_picture.py $(BUILD)/$(level)/$(FINAL).gds \
+	    doc/images/$(level).png --layer-properties $(LAYER_PROPERTIES) &&) true
