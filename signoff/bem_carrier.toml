@@ -34,6 +34,12 @@ output_ns = [0.0, 1.4]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# the partition alone, with waveform requests back to back while its lanes play
+[[extra_bench]]
+top = "carrier_tb"
+files = ["model/bem_model_pkg.sv", "tests/carrier_tb.sv"]
+plusargs = ["+test=traffic +seed=1", "+test=traffic +seed=2", "+test=lane_range"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
