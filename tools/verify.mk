@@ -13,7 +13,7 @@ SIM_CELLS := -v $(CELL_VERILOG)/sg13g2_udp.v -v $(CELL_VERILOG)/sg13g2_stdcell.v
 
 .PHONY: verify scan-shift-bem_carrier scan-shift-darwen_bem scan-shift-bad reset-x reset-x-bad power-ratio power-ratio-bad
 
-verify: lane-latency lane-latency-bad scan-shift-bem_carrier scan-shift-darwen_bem scan-shift-bad reset-x reset-x-bad power-ratio power-ratio-bad
+verify: lane-latency lane-latency-bad carrier-bench-bad scan-shift-bem_carrier scan-shift-darwen_bem scan-shift-bad reset-x reset-x-bad power-ratio power-ratio-bad
 
 # The chain lengths come from the netlist. Where the level's placement log is older than
 # the netlist, so from the same run, its stitch summary must agree with them.
@@ -163,3 +163,20 @@ lane-latency-bad:
 	$(call lane_bench,lane_bad,+limit=2)
 	tail -1 $(LANE)/lane_bad.log | grep -q 'BENCH FAIL' || { echo "lane bench bad case: not refused"; exit 1; }
 	echo "lane bench bad case: fails, as it must"
+
+# Partition bench on a design whose lane range is held at 1: its reads of lanes 2 and 3 never
+# end, so the lane_range run must fail.
+CARRIER_BAD := $(VERIFY)/carrier_bad
+.PHONY: carrier-bench-bad
+carrier-bench-bad:
+	@mkdir -p $(CARRIER_BAD)
+	sed -f tests/cases/carrier_lane_range_stuck.sed rtl/bem_carrier.sv > $(CARRIER_BAD)/bem_carrier.sv
+	cmp -s rtl/bem_carrier.sv $(CARRIER_BAD)/bem_carrier.sv && { echo "carrier bench bad case: patch did not apply"; exit 1; } || true
+	printf '%s\n' model/bem_model_pkg.sv $(patsubst rtl/bem_carrier.sv,$(CARRIER_BAD)/bem_carrier.sv,$(call design_files,bem_carrier)) \
+	    tests/carrier_tb.sv $(SIM_CELLS) > $(CARRIER_BAD)/bench.f
+	$(POPPY) sim -f $(CARRIER_BAD)/bench.f --top carrier_tb --seed $(VERIFY_SEED) +test=lane_range +period_ns=7.843 \
+	    > $(CARRIER_BAD)/bench.log 2>&1 || true
+	grep -E 'BENCH' $(CARRIER_BAD)/bench.log || tail -20 $(CARRIER_BAD)/bench.log
+	grep -q 'BENCH FAIL' $(CARRIER_BAD)/bench.log && ! grep -q 'BENCH PASS' $(CARRIER_BAD)/bench.log \
+	    || { echo "carrier bench bad case: not refused"; exit 1; }
+	echo "carrier bench bad case: fails, as it must"
