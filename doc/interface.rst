@@ -426,3 +426,8 @@ partition on its ungated clock branch.
      - in, out
      - 4 each
      - the partition's four chains
+
+A waveform read of a lane number of ``LANES`` or more touches no SRAM. It ends
+with ``wave_done`` and a zero ``wave_rdata``, so the next request can go out.
+The top never sends one, since its address map ends such an AHB read with
+ERROR.
