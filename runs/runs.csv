@@ -12,3 +12,10 @@ signoff-carrier-2,4b869c4,bem_carrier,signoff,0.420,0.0,0.050,0,0,580251,33284,"
 flat-timing-2,a82e634,darwen_bem,flat,0.453,0.0,0.292,,,,,"layout 3 with the platform Liberty; +0.089 with the kit revision 0.1.4; skew 0.259 ns; insertion 2.11 to 2.37 ns"
 signoff-top-1,8faccfa,darwen_bem,signoff,0.551,0.0,0.060,0,,562936,22822,"SIGNOFF FAIL: drc out of memory, lvs and levels without the partition run; 27 passed"
 signoff-carrier-3,7d976db,bem_carrier,signoff,0.420,0.0,0.050,0,0,580251,33284,"SIGNOFF PASS; 15 min; repeated at c60bbc3 (run 4), SIGNOFF PASS"
+signoff-carrier-5,6b815a6,bem_carrier,signoff,0.420,0.0,0.050,0,0,580251,33284,"SIGNOFF PASS; 15 min; layout 3 rebuilt from a clean build area"
+signoff-top-2,6b815a6,darwen_bem,signoff,,,,0,,562936,22822,"slack 45 of 45 passed; stopped after lvs gds/macros: the partition cell in the top took the top's SRAM subcells"
+signoff-top-3,3aab5bb,darwen_bem,signoff,,,,0,,562936,22822,"slack 45 of 45 passed; stopped after lvs gds/macros: a top via of the partition's via name with a larger Metal5 enclosure"
+signoff-top-4,4f06157,darwen_bem,signoff,0.551,0.0,0.060,0,1,562936,22822,"SIGNOFF FAIL: drc TM2.bR, a TopMetal2 signal wire 3.23 um from a strap; 29 passed"
+signoff-top-5,88eee12,darwen_bem,signoff,0.552,0.0,0.068,0,0,563141,22822,"SIGNOFF PASS; 20 min at -j 4; mutants 29 of 30, control 19 of 20"
+flat-timing-3,88eee12,darwen_bem,flat,0.453,0.0,0.225,,,,,"make verify flat-timing passed; skew 0.256 ns; insertion 2.09 to 2.35 ns; SRAM local skew at most 0.076 ns; idle/full 13.4%"
+signoff-carrier-6,05d168e,bem_carrier,signoff,0.420,0.0,0.050,0,0,580251,33284,"SIGNOFF PASS with the partition bench; mutants 28 of 30, control 20 of 20"

@@ -21,17 +21,17 @@ darwen_bem,bench_max_start_latency_cycles,24
 darwen_bem,bench_min_start_latency_cycles,24
 darwen_bem,bench_start_latency_cycles,24
 darwen_bem,bench_stream_samples_per_kcycle,1000
-darwen_bem,cell_area_um2,562936
+darwen_bem,cell_area_um2,563141
 darwen_bem,core_area_um2,6.95987e+06
 darwen_bem,die_area_um2,6.97961e+06
 darwen_bem,excepted_endpoints,4532
 darwen_bem,exceptions,16
-darwen_bem,hold_slack_ns,0.060446
+darwen_bem,hold_slack_ns,0.068231
 darwen_bem,max_delays_ns,17.843
 darwen_bem,period_ns,7.843
-darwen_bem,power_mw,50.5944
-darwen_bem,setup_slack_ns,0.551019
+darwen_bem,power_mw,50.5892
+darwen_bem,setup_slack_ns,0.552086
 darwen_bem,start_latency_spread_cycles,0
 darwen_bem,synth_cells,22822
 darwen_bem,timed_endpoints,25667
-darwen_bem,wire_length_um,2.27196e+06
+darwen_bem,wire_length_um,2.27261e+06
