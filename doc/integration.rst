@@ -78,3 +78,16 @@ Power
 One supply pair, ``VDD`` and ``VSS``, on TopMetal2 straps across the die. The
 static IR-drop limit of 3% per rail is shared equally between the top and the
 partitions.
+
+Layout
+------
+
+Every layer up to TopMetal2 is used inside the outline, so nothing can be
+routed across it. TopMetal2 signal wires keep 5 um from the 8 um supply straps,
+which the kit's wide-line spacing rule (TM2.bR) asks for. Routing that meets
+the supply pins from above should keep the same distance.
+
+The GDS carries filler cells but no metal or front-end fill, and sign-off has
+not checked the kit's density rules on it. Fill and the density check are left
+to chip finishing. SRAM and partition contents were checked in their own runs
+and stand as black boxes in the top's DRC and LVS.
