@@ -84,8 +84,9 @@ Layout
 
 Every layer up to TopMetal2 is used inside the outline, so nothing can be
 routed across it. TopMetal2 signal wires keep 5 um from the 8 um supply straps,
-which the kit's wide-line spacing rule (TM2.bR) asks for. Routing that meets
-the supply pins from above should keep the same distance.
+which the kit's wide-line spacing rule (TM2.bR) asks for. Chip wiring that
+joins the straps at the outline must keep the same distance from the block's
+TopMetal2 signal wires.
 
 The GDS carries filler cells but no metal or front-end fill, and sign-off has
 not checked the kit's density rules on it. Fill and the density check are left
