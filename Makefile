@@ -299,3 +299,24 @@ LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 pictures: layout
 	$(foreach level,$(LEVELS),$(PYTHON_EXE) scripts/gds_picture.py $(BUILD)/$(level)/$(FINAL).gds \
 	    doc/images/$(level).png --layer-properties $(LAYER_PROPERTIES) &&) true
+
+# Cost of a lane: the partition synthesized with LANES set to 1 and 3 from a copy of the
+# package in the build folder, every time it is asked for. The partition's own netlist
+# (LANES = 2) is the middle point.
+LANE_COST := $(BUILD)/lane_cost
+LANE_COUNTS ?= 1 3
+
+define lane_cost_rules
+$(LANE_COST)/lanes_$(1)/synth.v: FORCE $(BUILD)/macros/usable.txt
+	mkdir -p $(LANE_COST)/lanes_$(1)
+	sed 's/localparam int LANES = [0-9]*;/localparam int LANES = $(1);/' rtl/bem_pkg.sv > $(LANE_COST)/lanes_$(1)/bem_pkg.sv
+	grep -q 'localparam int LANES = $(1);' $(LANE_COST)/lanes_$(1)/bem_pkg.sv
+	$$(call synthesize,bem_carrier,,$(LANE_COST)/lanes_$(1),$(LANE_COST)/lanes_$(1)/bem_pkg.sv $$(filter-out rtl/bem_pkg.sv,$$(call design_files,bem_carrier)),constraints/bem_carrier.func.sdc)
+endef
+$(foreach lanes,$(LANE_COUNTS),$(eval $(call lane_cost_rules,$(lanes))))
+
+.PHONY: lane-cost
+lane-cost: $(foreach lanes,$(LANE_COUNTS),$(LANE_COST)/lanes_$(lanes)/synth.v) $(BUILD)/bem_carrier/synth.v
+	for folder in $(foreach lanes,$(LANE_COUNTS),$(LANE_COST)/lanes_$(lanes)) $(BUILD)/bem_carrier; do \
+	    echo "$$folder $$(grep -E '^(standard_cells|standard_cells_without_buffers|cell_area) ' $$folder/synth_counts.txt | tr '\n' ' ')"; \
+	done

@@ -676,6 +676,40 @@ make a 7.10 mm2 die, so the spine was narrowed to 414.24 um, which still routes
 with no overflow. The records are runs/carrier-layout-1.rst,
 runs/carrier-layout-2.rst and runs/top-layout-1.rst.
 
+Size
+~~~~
+
+The first plan put the design at about 124,000 cells as placed, with 11,000
+cells a lane. The lanes cost more, and the planned size is corrected here from
+measured figures. Placed cells are sign-off's count of the final layout without
+fill cells (the kit needs no taps). Synthesized cells include buffers.
+
+.. list-table:: Size at ``LANES`` = 2
+   :header-rows: 1
+
+   * - level
+     - synthesized cells
+     - placed cells
+   * - ``bem_carrier``, one copy
+     - 33,284
+     - 37,650
+   * - ``darwen_bem``, own cells
+     - 22,822
+     - 28,412
+   * - whole design, top and four partitions
+     - 155,958
+     - 179,012
+
+The partition synthesized with ``LANES`` set to 1, 2 and 3 gives 16,845, 33,284
+and 49,976 cells, so a lane costs about 16,600 synthesized cells. Placement,
+the clock tree and repair add 13% in the partition, which makes about 18,700
+placed cells a lane, or 75,000 for one lane in all four partitions. The planned
+size is therefore about 179,000 placed cells at ``LANES`` = 2, and about
+104,000 at ``LANES`` = 1. Three lanes would need about 254,000 cells and do not
+fit the 7 mm2 outline at 62% utilization. The counts come from the sign-off runs
+of both levels (runs/signoff-carrier-3.rst, runs/signoff-top-2.rst) and from
+``make lane-cost`` (runs/size-1.rst).
+
 Partitions route on Metal1 to TopMetal1, with Metal5 straps across their SRAMs
 and supply pins on TopMetal1. The top adds TopMetal2 across the die. The static
 IR drop limit of 3% per rail is shared, 1.5% inside a partition and 1.5% at the

@@ -20,3 +20,4 @@ signoff-top-5,88eee12,darwen_bem,signoff,0.552,0.0,0.068,0,0,563141,22822,"SIGNO
 flat-timing-3,88eee12,darwen_bem,flat,0.453,0.0,0.225,,,,,"make verify flat-timing passed; skew 0.256 ns; insertion 2.09 to 2.35 ns; SRAM local skew at most 0.076 ns; idle/full 13.4%"
 signoff-carrier-6,05d168e,bem_carrier,signoff,0.420,0.0,0.050,0,0,580251,33284,"SIGNOFF PASS with the partition bench; mutants 28 of 30, control 20 of 20"
 signoff-clean-1,259ebfe,all,signoff,0.420,0.0,0.050,0,0,,,"make signoff from a clean clone: SIGNOFF PASS at both levels (top +0.552 setup, +0.068 hold), own checks passed; 41 min"
+size-1,99d776c,all,synthesis,,,,,,,179012,"placed cells of the whole design (4 x 37650 + 28412); lane costs 16600 synthesized, about 18700 placed (LANES 1 and 3 synthesized)"
