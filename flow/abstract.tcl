@@ -37,9 +37,7 @@ source $::flow(rc_script)
 set_propagated_clock [all_clocks]
 
 if {$source eq "final.odb"} {
-  extract_parasitics -ext_model_file $::flow(rcx_rules)
-  write_spef $::build_dir/abstract_$corner.spef
-  read_spef $::build_dir/abstract_$corner.spef
+  extract_corner $corner $::build_dir/abstract_$corner.spef
 } else {
   estimate_parasitics -placement
 }

@@ -27,6 +27,7 @@ set ::flow(cell_gds) $::flow(platform)/gds/sg13g2_stdcell.gds
 set ::flow(layer_map) $::flow(platform)/sg13g2.map
 set ::flow(rc_script) $::flow(platform)/setRC.tcl
 set ::flow(rcx_rules) $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set ::flow(cell_lib_dir) $::flow(platform)/lib
 array set ::cell_corner {
   slow slow_1p08V_125C
   typ  typ_1p20V_25C
@@ -84,6 +85,7 @@ set ::flow(scan_enable) scan_en
 set ::flow(scan_chains) {}
 set ::flow(sync_first_stages) {}
 set ::flow(abstract_corners) {slow typ fast}
+set ::flow(finish_from) 6_route.odb
 
 # level settings, an optional override (test cases), and other inputs
 source [file join $::level_dir settings.tcl]
@@ -123,7 +125,7 @@ proc read_views {corners} {
   }
   define_corners {*}$corners
   foreach corner $corners {
-    read_liberty -corner $corner $::flow(platform)/lib/sg13g2_stdcell_$::cell_corner($corner).lib
+    read_liberty -corner $corner $::flow(cell_lib_dir)/sg13g2_stdcell_$::cell_corner($corner).lib
     foreach macro $::flow(macros) {
       read_liberty -corner $corner [macro_view $macro lib $corner]
     }
@@ -196,6 +198,53 @@ proc load_stage {odb {corners ""}} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
+}
+
+# Extraction of a routed database for one corner, written to a SPEF and read back
+# The platform's RC script, which the stages source for their estimates, leaves a
+# tenth of the technology LEF's via resistance in the database, so the LEF's is
+# set again first. The kit's extraction rules have one corner: maximum and
+# minimum RC are the nominal capacitance with 12% added or taken off, by the
+# SPEF's capacitance unit, which is the spread that sign-off gives the same
+# rules. Resistance stays nominal.
+proc extract_corner {corner spef} {
+  set handle [open $::flow(tech_lef)]
+  set lef_text [read $handle]
+  close $handle
+  set cut_layers 0
+  set layer ""
+  foreach line [split $lef_text "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+      incr cut_layers
+    } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
+      set layer ""
+    }
+  }
+  if {$cut_layers == 0} {
+    error "no cut layer with a resistance in $::flow(tech_lef)"
+  }
+  puts "extract_corner: via resistance of $cut_layers cut layers from the technology LEF"
+
+  extract_parasitics -ext_model_file $::flow(rcx_rules)
+  set nominal ${spef}.nominal
+  write_spef $nominal
+  set handle [open $nominal]
+  set text [read $handle]
+  close $handle
+  set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+  if {[regsub -line {^\*C_UNIT\s+1(\.0*)?\s+PF\s*$} $text "*C_UNIT $scale PF" text] != 1} {
+    error "no capacitance unit of 1 PF in $nominal"
+  }
+  set handle [open $spef w]
+  puts -nonewline $handle $text
+  close $handle
+  file delete $nominal
+  read_spef $spef
 }
 
 # Hold repair

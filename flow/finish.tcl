@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] common.tcl]
 load_hooks finish
 set ::clock_tree_built 1
-load_stage 6_route.odb
+load_stage $::flow(finish_from)
 
 # Fill cells alone: the kit's decap cells break a Metal1 rule.
 filler_placement $::flow(fill_cells)

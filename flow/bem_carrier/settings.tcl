@@ -63,6 +63,16 @@ set ::flow(place_density) 0.80
 set ::flow(setup_margin) 0.05
 set ::flow(hold_margin) 0.1
 
+# ECO on the routed database
+# The kit's own cell library is a later revision than the platform's copy that the
+# flow and sign-off read, and it gives the wider inputs of some cells more load, so
+# the Farrow's longest products read 0.37 ns slower with it. The ECO stage sizes
+# cells until setup also holds with that library, and finishing starts from its
+# database.
+set ::flow(eco_cell_lib_dir) $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+set ::flow(eco_setup_margin) 0.05
+set ::flow(finish_from) 6_eco.odb
+
 # Clock tree
 # Bounded at 0.2 ns the tree spent its skew on timing, and the queue's head
 # slots spread 0.2 ns from the queue's clock pin at the top. At 0.1 ns each

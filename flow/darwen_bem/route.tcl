@@ -68,6 +68,7 @@ proc strap_keepouts {} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer TopMetal2]
   set keep [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+  set die [$block getDieArea]
   set count 0
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
@@ -83,11 +84,20 @@ proc strap_keepouts {} {
         set x1 [$box xMax]
         set y1 [$box yMax]
         if {$x1 - $x0 >= $y1 - $y0} {
-          odb::dbObstruction_create $block $layer $x0 [expr {$y0 - $keep}] $x1 $y0
-          odb::dbObstruction_create $block $layer $x0 $y1 $x1 [expr {$y1 + $keep}]
+          set sides [list [list $x0 [expr {$y0 - $keep}] $x1 $y0] [list $x0 $y1 $x1 [expr {$y1 + $keep}]]]
         } else {
-          odb::dbObstruction_create $block $layer [expr {$x0 - $keep}] $y0 $x0 $y1
-          odb::dbObstruction_create $block $layer $x1 $y0 [expr {$x1 + $keep}] $y1
+          set sides [list [list [expr {$x0 - $keep}] $y0 $x0 $y1] [list $x1 $y0 [expr {$x1 + $keep}] $y1]]
+        }
+        # Keep-outs end at the outline, so that the abstract blocks nothing outside it.
+        foreach side $sides {
+          lassign $side left bottom right top
+          set left [expr {max($left, [$die xMin])}]
+          set bottom [expr {max($bottom, [$die yMin])}]
+          set right [expr {min($right, [$die xMax])}]
+          set top [expr {min($top, [$die yMax])}]
+          if {$right > $left && $top > $bottom} {
+            odb::dbObstruction_create $block $layer $left $bottom $right $top
+          }
         }
         incr count
       }
