@@ -21,8 +21,8 @@ CLOCKS_darwen_bem := 'clk_sample', 'clk_fabric'
 # Layout stages in order, each run from flow/STAGE.tcl. A new stage is added here by name, and
 # one that writes a view of each corner gets a CORNERS_ entry, so that it runs once for each.
 STAGES ?= floorplan pdn place cts route finish
-STAGES_bem_carrier ?= $(STAGES) abstract
-STAGES_darwen_bem ?= $(STAGES)
+STAGES_bem_carrier ?= floorplan pdn place cts route eco finish abstract
+STAGES_darwen_bem ?= $(STAGES) abstract
 CORNERS_abstract ?= slow typ fast
 ALL_STAGES = $(sort $(STAGES_bem_carrier) $(STAGES_darwen_bem))
 
@@ -106,10 +106,11 @@ check-eq-bad: $(BUILD)/macros/usable.txt
 
 # Layout. Each stage reads its own script and hooks, the scripts and settings that no stage is
 # named after, the constraints and the record of the stage before it; the first stage reads the
-# netlist, and at the top the partition's views as well.
+# netlist. At the top every stage reads the partition's views as well, since each one times
+# the partitions through them.
 flow_shared = $(filter-out $(foreach stage,$(ALL_STAGES),flow/$(stage).tcl flow/$(1)/$(stage).tcl), \
     $(wildcard flow/*.tcl flow/*.py flow/$(1)/*))
-FIRST_INPUTS_darwen_bem = --glob '$(BUILD)/bem_carrier/bem_carrier.lef' --glob '$(BUILD)/bem_carrier/bem_carrier_*.lib'
+BLOCK_INPUTS_darwen_bem = --glob '$(BUILD)/bem_carrier/bem_carrier.lef' --glob '$(BUILD)/bem_carrier/bem_carrier_*.lib'
 TOP_AFTER_CARRIER ?= 1
 FIRST_NEEDS_darwen_bem = $(if $(filter 1,$(TOP_AFTER_CARRIER)),$(BUILD)/bem_carrier/stamps/$(lastword $(STAGES_bem_carrier)).done)
 
@@ -117,7 +118,7 @@ define stage_rules
 $(BUILD)/$(1)/stamps/$(2).inputs: FORCE $(if $(3),$(BUILD)/$(1)/stamps/$(3).done,$(BUILD)/$(1)/synth.v $(FIRST_NEEDS_$(1))) \
     | $(BUILD)/$(1)/stamps
 	$$(file >$$@.recipe,$$(value layout_stage) $$(LAYOUT_VERSION))
-	@$$(STAMP) inputs $$@ $$@.recipe $(FIRST_INPUTS_$(if $(3),none,$(1))) flow/$(2).tcl \
+	@$$(STAMP) inputs $$@ $$@.recipe $(BLOCK_INPUTS_$(1)) flow/$(2).tcl \
 	    $$(wildcard flow/$(1)/$(2).tcl) $$(call flow_shared,$(1)) constraints/$(1).func.sdc constraints/$(1).shift.sdc \
 	    $(if $(3),$(BUILD)/$(1)/stamps/$(3).done,$(BUILD)/$(1)/synth.v $(BUILD)/macros/lef.txt)
 
@@ -201,27 +202,63 @@ check-floorplan-bad:
 
 .PHONY: check-flow-bad check-floorplan-bad
 
-# Flat timing of the whole hierarchy at the slow corner: both final netlists, every partition copy
-# with its parasitics. It checks setup and hold slack, the insertion delay and skew over every
-# sample-clock sink and the local skew at each SRAM. The bad case holds the same layout to limits
-# it cannot meet and must fail on each of them.
+# Flat timing of the whole hierarchy: both final netlists, every partition copy with its
+# parasitics, one corner a session, with the extraction that each level's abstract stage writes
+# for that corner. It checks setup
+# and hold slack, the insertion delay and skew over every sample-clock sink and the local skew
+# at each SRAM. A corner that fails does not stop the others.
 FLAT := $(BUILD)/flat_timing
-flat-timing: $(BUILD)/darwen_bem/stamps/finish.done
-	$(call layout_check,darwen_bem,scripts/flat_timing.tcl,$(BUILD)/darwen_bem/$(FINAL).odb,$(FLAT)/flat_timing.log,,FLAT_REPORT_DIR=$(FLAT)/reports $(FLAT_ENV))
-	grep -E '^(worst|clk_sample)' $(FLAT)/flat_timing.log
+FLAT_CORNERS ?= slow typ fast
+FLAT_CORNER ?= slow
+KIT_CELL_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 
-flat-timing-bad: $(BUILD)/darwen_bem/stamps/finish.done
-	@mkdir -p $(FLAT)
-	status=0; $(MAKE) -s flat-timing FLAT=$(FLAT)/bad_case \
+flat-timing-corner: $(BUILD)/darwen_bem/stamps/abstract.done
+	$(call layout_check,darwen_bem,scripts/flat_timing.tcl,$(BUILD)/darwen_bem/$(FINAL).odb,$(FLAT)/$(FLAT_CORNER)/flat_timing.log,,FLAT_CORNER=$(FLAT_CORNER) FLAT_REPORT_DIR=$(FLAT)/$(FLAT_CORNER) $(FLAT_ENV))
+	grep -E '^(corner|worst|clk_|boundary)' $(FLAT)/$(FLAT_CORNER)/flat_timing.log
+
+flat-timing: $(BUILD)/darwen_bem/stamps/abstract.done
+	status=0; for corner in $(FLAT_CORNERS); do \
+	    start=$$(date +%s); \
+	    $(MAKE) -s flat-timing-corner FLAT_CORNER=$$corner || status=1; \
+	    echo "flat timing at $$corner: $$(( $$(date +%s) - start )) s"; \
+	done; exit $$status
+
+# The same with the kit's own cell library, a later revision than the platform's copy that the
+# flow and sign-off read, at the corners that bound setup and hold.
+flat-timing-kit-lib: $(BUILD)/darwen_bem/stamps/abstract.done
+	$(MAKE) -s flat-timing FLAT=$(BUILD)/flat_timing_kit_lib FLAT_CORNERS="slow fast" \
+	    FLAT_ENV="FLAT_CELL_LIB_DIR=$(KIT_CELL_LIB_DIR) $(FLAT_ENV)"
+
+# The bad cases: the same layout at the slow corner held to limits it cannot meet, a corner
+# whose parasitics are missing, and a small case whose partition clocks a register 2.2 ns late.
+# Each must fail.
+flat-timing-bad: $(BUILD)/darwen_bem/stamps/abstract.done
+	@mkdir -p $(FLAT)/bad_case
+	status=0; $(MAKE) -s flat-timing FLAT=$(FLAT)/bad_case FLAT_CORNERS=slow \
 	    FLAT_ENV="FLAT_LATENCY_LIMIT=1.0 FLAT_SKEW_LIMIT=0.05 FLAT_LOCAL_SKEW_LIMIT=0.001" > $(FLAT)/bad_case.log 2>&1 || status=$$?; \
-	grep -E '^(FAIL|flat timing)' $(FLAT)/bad_case/flat_timing.log || true; \
+	grep -E '^(FAIL|flat timing)' $(FLAT)/bad_case/slow/flat_timing.log || true; \
 	for line in 'FAIL: insertion delay' 'FAIL: skew' 'FAIL: .*local skew' 'flat timing: FAIL'; do \
-	    grep -q -- "^$$line" $(FLAT)/bad_case/flat_timing.log || { echo "flat-timing-bad: no line '$$line'"; exit 1; }; \
+	    grep -q -- "^$$line" $(FLAT)/bad_case/slow/flat_timing.log || { echo "flat-timing-bad: no line '$$line'"; exit 1; }; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "flat-timing-bad: the bad case fails, as it must"; \
 	else echo "flat-timing-bad: the bad case was not refused"; exit 1; fi
+	status=0; $(MAKE) -s flat-timing FLAT=$(FLAT)/bad_spef FLAT_CORNERS=fast \
+	    FLAT_ENV="FLAT_BLOCK_SPEF=$(FLAT)/bad_spef/missing/abstract_fast.spef" > $(FLAT)/bad_spef.log 2>&1 || status=$$?; \
+	grep -E '^FAIL' $(FLAT)/bad_spef/fast/flat_timing.log || true; \
+	grep -q '^FAIL: no file .*/missing/abstract_fast.spef' $(FLAT)/bad_spef/fast/flat_timing.log \
+	    || { echo "flat-timing-bad: no line for the missing parasitics"; exit 1; }; \
+	if [ $$status -ne 0 ]; then echo "flat-timing-bad: the missing parasitics fail, as they must"; \
+	else echo "flat-timing-bad: the missing parasitics were not refused"; exit 1; fi
+	status=0; $(MAKE) -s flat-timing FLAT=$(FLAT)/bad_late FLAT_CORNERS=fast \
+	    FLAT_ENV="FLAT_TOP=flat_top FLAT_BLOCK=flat_block FLAT_TOP_NETLIST=tests/cases/flat_late_top.v \
+	    FLAT_BLOCK_NETLIST=tests/cases/flat_late_block.v FLAT_SDC=tests/cases/flat_late.sdc FLAT_CLOCKS=clk_sample FLAT_PARASITICS=0" \
+	    > $(FLAT)/bad_late.log 2>&1 || status=$$?; \
+	grep -E '^(FAIL|flat timing)' $(FLAT)/bad_late/fast/flat_timing.log || true; \
+	grep -q '^FAIL: hold slack' $(FLAT)/bad_late/fast/flat_timing.log || { echo "flat-timing-bad: no line 'FAIL: hold slack'"; exit 1; }; \
+	if [ $$status -ne 0 ]; then echo "flat-timing-bad: the late partition clock fails, as it must"; \
+	else echo "flat-timing-bad: the late partition clock was not refused"; exit 1; fi
 
-.PHONY: flat-timing flat-timing-bad
+.PHONY: flat-timing flat-timing-corner flat-timing-kit-lib flat-timing-bad
 
 # Sign-off: early checks of the constraints on the placed DEF, and whole runs. The DEF carries
 # the stitched scan chains, so unconstrained endpoints and exceptions are judged on them too.
@@ -247,14 +284,16 @@ comma := ,
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
 # The whole sign-off: both levels from the sources to GDS, the command at each level (the
-# partition first, since the top reads its report) and the project's own checks. The top's
-# flat DRC takes about 14 GB a job, so it runs with fewer jobs.
+# partition first, since the top reads its report) and the project's own checks: the verify
+# set, flat timing at each corner with both cell library revisions, the strict antenna deck on
+# the merged GDS, and the hand-off views with their checks. The top's flat DRC takes about
+# 14 GB a job, so it runs with fewer jobs.
 SIGNOFF_JOBS_darwen_bem ?= 4
 
 signoff: layout
 	$(MAKE) signoff-bem_carrier
 	$(MAKE) signoff-darwen_bem
-	$(MAKE) verify flat-timing
+	$(MAKE) verify flat-timing flat-timing-kit-lib antenna-strict antenna-strict-bad handoff
 
 .PHONY: signoff
 
@@ -274,23 +313,118 @@ clean:
 print-%:
 	@echo $($*)
 
-# Hand-off views: the merged top GDS, the partition's abstract and timing models,
-# both levels' netlists and parasitics, the constraints and the usable macro list.
+# Hand-off views: the merged top GDS, each level's abstract and timing models with the mean
+# clock arrival that the top's port budgets count from, both levels' netlists, parasitics and
+# constraints, the usable macro list and a manifest. Each corner's SPEF is the one its timing
+# model was written from.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_CHECKS := $(CHECKS)/handoff
+HANDOFF_CORNERS := $(CORNERS_abstract)
 SRAMS_USED := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-.PHONY: handoff
+.PHONY: handoff handoff-arrival check-abstract check-abstract-bad model-timing model-timing-bad
 handoff: layout
-	mkdir -p $(HANDOFF)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	$(PYTHON_EXE) scripts/merge_gds.py --top $(BUILD)/darwen_bem/$(FINAL).gds \
 	    --cells $(BUILD)/bem_carrier/$(FINAL).gds $(foreach m,$(SRAMS_USED),$(shell grep '/$(m).gds$$' $(BUILD)/macros/gds.txt)) \
 	    --lef $(BUILD)/bem_carrier/bem_carrier.lef $(foreach m,$(SRAMS_USED),$(shell grep '/$(m).lef$$' $(BUILD)/macros/lef.txt)) \
 	    --out $(HANDOFF)/darwen_bem.gds
 	$(PYTHON_EXE) scripts/check_withdrawn.py --withdrawn $(BUILD)/macros/withdrawn.txt $(HANDOFF)/darwen_bem.gds
-	cp $(BUILD)/bem_carrier/bem_carrier.lef $(BUILD)/bem_carrier/bem_carrier_slow.lib \
-	    $(BUILD)/bem_carrier/bem_carrier_typ.lib $(BUILD)/bem_carrier/bem_carrier_fast.lib $(HANDOFF)/
-	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/$(FINAL).v $(HANDOFF)/$(level).v && cp $(BUILD)/$(level)/$(FINAL).spef $(HANDOFF)/$(level).spef &&) true
-	cp constraints/*.sdc $(BUILD)/macros/usable.txt $(HANDOFF)/
+	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/$(level).lef $(HANDOFF)/ && cp $(BUILD)/$(level)/$(FINAL).v $(HANDOFF)/$(level).v && \
+	    $(foreach corner,$(HANDOFF_CORNERS),cp $(BUILD)/$(level)/$(level)_$(corner).lib $(HANDOFF)/ && \
+	    cp $(BUILD)/$(level)/abstract_$(corner).spef $(HANDOFF)/$(level)_$(corner).spef &&)) true
+	cp $(BUILD)/macros/usable.txt $(HANDOFF)/
+	$(MAKE) -s $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level).$(mode).sdc))
+	$(MAKE) -s handoff-arrival
+	$(MAKE) -s check-abstract model-timing
+	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --levels $(LEVELS) --corners $(HANDOFF_CORNERS) \
+	    --note "parasitics: the kit's extraction rules ($(notdir $(RCX_RULES))) give one corner; each level's SPEF is that extraction with the capacitance unit at 1.12 pF for slow (maximum RC), 1 pF for typ and 0.88 pF for fast (minimum RC), resistance nominal, as sign-off scales the same rules" \
+	    --note "timing models: one session a corner, from the routed database with its own extraction; the top's reads the partition's model of the same corner" \
+	    --note "port budgets of darwen_bem met on darwen_bem_slow.lib with darwen_bem_slow_arrival.txt (make model-timing)" \
+	    --out $(HANDOFF)/MANIFEST.txt
+	cat $(HANDOFF)/MANIFEST.txt
+
+# Each level's constraints of each mode as the timer holds them on the routed database, with
+# the register that each port budget counts from named, so that they read without the helper
+# that chooses it. RESOLVE_ENV may name another SDC (RESOLVE_SDC) for the bad case.
+HANDOFF_MODES := func shift
+
+$(HANDOFF)/%.sdc: FORCE
+	$(call layout_check,$(basename $*),scripts/resolve_sdc.tcl,$(BUILD)/$(basename $*)/$(FINAL).odb,$(HANDOFF_CHECKS)/resolve_$*.log,$@,SDC_MODE=$(subst .,,$(suffix $*)) $(RESOLVE_ENV))
+
+# The bad case: constraints with no port budget against the clock tree must be refused.
+resolve-sdc-bad:
+	@mkdir -p $(HANDOFF_CHECKS)/resolve_bad
+	status=0; $(MAKE) -s $(HANDOFF_CHECKS)/resolve_bad/bem_carrier.func.sdc HANDOFF=$(HANDOFF_CHECKS)/resolve_bad \
+	    RESOLVE_ENV=RESOLVE_SDC=tests/cases/flat_late.sdc > $(HANDOFF_CHECKS)/resolve_bad.log 2>&1 || status=$$?; \
+	grep '^FAIL resolve_sdc' $(HANDOFF_CHECKS)/resolve_bad.log || true; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL resolve_sdc: no port delay' $(HANDOFF_CHECKS)/resolve_bad.log; \
+	then echo "resolve-sdc-bad: the bad case fails, as it must"; \
+	else echo "resolve-sdc-bad: the bad case was not refused (exit $$status)"; exit 1; fi
+
+.PHONY: resolve-sdc-bad
+
+# The mean clock arrival at the top's registers, at each corner, from the same extraction as
+# its timing model. The top's port budgets count from it, and the model's arcs from the clock port.
+handoff-arrival:
+	for corner in $(HANDOFF_CORNERS); do \
+	    $(MAKE) -s $(HANDOFF)/darwen_bem_$${corner}_arrival.txt || exit 1; \
+	done
+
+$(HANDOFF)/darwen_bem_%_arrival.txt: FORCE
+	$(call layout_check,darwen_bem,scripts/clock_arrival.tcl,$(BUILD)/darwen_bem/$(FINAL).odb,$(HANDOFF_CHECKS)/clock_arrival_$*.log,$@,CORNER=$* SDC_FILE=constraints/darwen_bem.func.sdc)
+	grep '^clock_arrival' $(HANDOFF_CHECKS)/clock_arrival_$*.log
+
+# Each level's LEF against its final DEF: the same pins, and at the top every TopMetal2 keep-out
+# beside the straps under the abstract's obstructions.
+check-abstract:
+	$(PYTHON) scripts/check_abstract.py --lef $(HANDOFF)/darwen_bem.lef --def $(BUILD)/darwen_bem/$(FINAL).def \
+	    --macro darwen_bem --keepout-layer TopMetal2
+	$(PYTHON) scripts/check_abstract.py --lef $(HANDOFF)/bem_carrier.lef --def $(BUILD)/bem_carrier/$(FINAL).def \
+	    --macro bem_carrier
+
+# The bad case: an abstract that lacks a pin and leaves a keep-out past the outline uncovered.
+check-abstract-bad:
+	@mkdir -p $(HANDOFF_CHECKS)
+	status=0; $(PYTHON) scripts/check_abstract.py --lef tests/cases/abstract_bad.lef --def tests/cases/abstract_bad.def \
+	    --macro abstract_bad --keepout-layer TopMetal2 > $(HANDOFF_CHECKS)/abstract_bad_case.log 2>&1 || status=$$?; \
+	cat $(HANDOFF_CHECKS)/abstract_bad_case.log; \
+	for line in 'FAIL abstract_bad abstract: pins differ from the layout, missing scan_in' \
+	    'FAIL abstract_bad abstract: 1 of 2 TopMetal2 keep-outs are not covered'; do \
+	    grep -q -- "$$line" $(HANDOFF_CHECKS)/abstract_bad_case.log || { echo "check-abstract-bad: no line '$$line'"; exit 1; }; \
+	done; \
+	if [ $$status -eq 1 ]; then echo "check-abstract-bad: the bad case fails, as it must"; \
+	else echo "check-abstract-bad: the bad case was not refused (exit $$status)"; exit 1; fi
+
+# Port budgets on the top's slow timing model, read alone in a one-cell wrapper as the chip
+# team reads it, with the mean clock arrival handed off beside it.
+MODEL_LIB ?= $(HANDOFF)/darwen_bem_slow.lib
+MODEL_ARRIVAL ?= $(HANDOFF)/darwen_bem_slow_arrival.txt
+MODEL_CHECKS ?= $(HANDOFF_CHECKS)/model_timing
+model-timing:
+	$(call layout_check,darwen_bem,scripts/model_timing.tcl,$(MODEL_LIB),$(MODEL_CHECKS)/model_timing.log,$(MODEL_CHECKS)/model_timing.rpt,MODEL_ARRIVAL=$(MODEL_ARRIVAL) $(MODEL_ENV))
+	cat $(MODEL_CHECKS)/model_timing.rpt
+
+# The bad cases: budgets that leave the DAC stream 1 ns after the mean arrival and name a port
+# that the top lacks, and a model that is missing. Each must fail.
+model-timing-bad:
+	@mkdir -p $(HANDOFF_CHECKS)
+	status=0; $(MAKE) -s model-timing MODEL_CHECKS=$(HANDOFF_CHECKS)/model_bad_budgets \
+	    MODEL_ENV=MODEL_BUDGETS=tests/cases/model_budgets_bad.tcl > $(HANDOFF_CHECKS)/model_bad_budgets.log 2>&1 || status=$$?; \
+	grep -E '^(FAIL|dac_out|interface)' $(HANDOFF_CHECKS)/model_bad_budgets/model_timing.log || true; \
+	for line in 'FAIL dac_out: setup slack -' 'FAIL ncr_strobe: port ncr_strobe matches nothing' 'FAIL model_timing:'; do \
+	    grep -q -- "^$$line" $(HANDOFF_CHECKS)/model_bad_budgets/model_timing.log || { echo "model-timing-bad: no line '$$line'"; exit 1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "model-timing-bad: the cut budgets fail, as they must"; \
+	else echo "model-timing-bad: the cut budgets were not refused"; exit 1; fi
+	status=0; $(MAKE) -s model-timing MODEL_CHECKS=$(HANDOFF_CHECKS)/model_missing \
+	    MODEL_LIB=$(HANDOFF_CHECKS)/model_missing/darwen_bem_slow.lib > $(HANDOFF_CHECKS)/model_missing.log 2>&1 || status=$$?; \
+	grep -E '^FAIL' $(HANDOFF_CHECKS)/model_missing/model_timing.log || true; \
+	grep -q '^FAIL model_timing: no file .*model_missing/darwen_bem_slow.lib' $(HANDOFF_CHECKS)/model_missing/model_timing.log \
+	    || { echo "model-timing-bad: no line for the missing model"; exit 1; }; \
+	if [ $$status -ne 0 ]; then echo "model-timing-bad: the missing model fails, as it must"; \
+	else echo "model-timing-bad: the missing model was not refused"; exit 1; fi
 
 # Layout pictures for the README, drawn from each level's final GDS with the kit's layer colours
 LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
@@ -320,3 +454,50 @@ lane-cost: $(foreach lanes,$(LANE_COUNTS),$(LANE_COST)/lanes_$(lanes)/synth.v) $
 	for folder in $(foreach lanes,$(LANE_COUNTS),$(LANE_COST)/lanes_$(lanes)) $(BUILD)/bem_carrier; do \
 	    echo "$$folder $$(grep -E '^(standard_cells|standard_cells_without_buffers|cell_area) ' $$folder/synth_counts.txt | tr '\n' ' ')"; \
 	done
+
+# Antennas across the partition edge. The kit's antenna deck counts any diffusion on a net as
+# protection, even one joined only through a higher metal, so it passes a partition input
+# whose gate takes the top's wire before the diode is reached. The strict copy is written from
+# the installed deck into the build folder at every run: a layer's area counts unless a
+# diffusion is joined at or below that layer. It reads the top's merged GDS, partitions and
+# SRAMs inside, in about 15 minutes at 4 threads.
+ANTENNA := $(BUILD)/antenna
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+KLAYOUT ?= klayout
+
+$(ANTENNA)/antenna_strict.drc: FORCE
+	@mkdir -p $(ANTENNA)
+	sed -e "s/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ \"d\" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/" \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $@.new
+	test $$(grep -c "put('has_diode', 0)" $@.new) -eq 1
+	test $$(grep -c '{ "d" => diode, var =>' $@.new) -eq 1
+	test $$(grep -c 'area(d) > 0.16 ? 0 : area(#{var})' $@.new) -eq 1
+	test $$(grep -c "^script_dir = '" $@.new) -eq 1
+	mv $@.new $@
+
+# $(1): deck, $(2): GDS, $(3): top cell, $(4): report without extension
+define antenna_run
+	$(KLAYOUT) -b -r $(1) -rd input=$(abspath $(2)) -rd topcell=$(3) -rd report=$(abspath $(4)).lyrdb \
+	    -rd threads=$(THREADS) > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
+endef
+
+antenna-strict: $(ANTENNA)/antenna_strict.drc $(BUILD)/darwen_bem/stamps/finish.done
+	$(call antenna_run,$<,$(BUILD)/darwen_bem/$(FINAL).gds,darwen_bem,$(ANTENNA)/darwen_bem)
+	$(PYTHON) scripts/antenna_markers.py $(ANTENNA)/darwen_bem.lyrdb > $(ANTENNA)/darwen_bem.markers \
+	    || { head -50 $(ANTENNA)/darwen_bem.markers; exit 1; }
+	cat $(ANTENNA)/darwen_bem.markers
+
+# The bad case: a gate on a long Metal1 wire whose diffusion is joined through Metal2. The
+# kit's deck passes it and the strict copy must report it.
+antenna-strict-bad: $(ANTENNA)/antenna_strict.drc
+	$(PYTHON_EXE) tests/cases/antenna_driver_above.py $(ANTENNA)/bad_case.gds
+	$(call antenna_run,$(ANTENNA_DECKS)/antenna.drc,$(ANTENNA)/bad_case.gds,antenna_driver_above,$(ANTENNA)/bad_case_kit)
+	$(call antenna_run,$<,$(ANTENNA)/bad_case.gds,antenna_driver_above,$(ANTENNA)/bad_case_strict)
+	$(PYTHON) scripts/antenna_markers.py $(ANTENNA)/bad_case_kit.lyrdb
+	status=0; $(PYTHON) scripts/antenna_markers.py $(ANTENNA)/bad_case_strict.lyrdb > $(ANTENNA)/bad_case.markers || status=$$?; \
+	cat $(ANTENNA)/bad_case.markers; \
+	if [ $$status -eq 1 ] && grep -q '^MARKER Ant.b_Metal1 in antenna_driver_above' $(ANTENNA)/bad_case.markers; \
+	then echo "antenna-strict-bad: the bad case fails, as it must"; \
+	else echo "antenna-strict-bad: the bad case was not refused (exit $$status)"; exit 1; fi
+
+.PHONY: antenna-strict antenna-strict-bad

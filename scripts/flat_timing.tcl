@@ -1,4 +1,4 @@
-# Flat timing of darwen_bem with the partitions' own netlists and parasitics, slow corner
+# Flat timing of darwen_bem with the partitions' own netlists and parasitics, one corner a session
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -16,16 +16,32 @@ set ::failures 0
 set root [file normalize [file dirname [info script]]/..]
 set top [setting FLAT_TOP darwen_bem]
 set block [setting FLAT_BLOCK bem_carrier]
+
+# One corner is loaded at a time, because with several loaded a session mixes their clock
+# latencies. The SRAMs have no fast view at -40 C, so the fast corner takes their -55 C one.
+array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+array set macro_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+set corner [setting FLAT_CORNER slow]
+if {![info exists cell_corner($corner)]} {
+  puts "FAIL: FLAT_CORNER is $corner, not one of [lsort [array names cell_corner]]"
+  exit 1
+}
+
 set top_netlist [setting FLAT_TOP_NETLIST $root/build/darwen_bem/final.v]
 set block_netlist [setting FLAT_BLOCK_NETLIST $root/build/bem_carrier/final.v]
-set top_spef [setting FLAT_TOP_SPEF $root/build/darwen_bem/final.spef]
-set block_spef [setting FLAT_BLOCK_SPEF $root/build/bem_carrier/final.spef]
 set sdc [setting FLAT_SDC $root/constraints/darwen_bem.func.sdc]
+set clocks [setting FLAT_CLOCKS {clk_sample clk_fabric}]
 set clock [setting FLAT_CLOCK clk_sample]
 set latency_limit [setting FLAT_LATENCY_LIMIT 5.1]
 set skew_limit [setting FLAT_SKEW_LIMIT 0.7]
 set local_skew_limit [setting FLAT_LOCAL_SKEW_LIMIT 0.2]
-set report_dir [setting FLAT_REPORT_DIR $root/build/darwen_bem/flat_timing]
+set report_dir [setting FLAT_REPORT_DIR $root/build/flat_timing/$corner]
+
+# Parasitics are each level's extraction at this corner, written by its abstract stage. The
+# kit's extraction rules hold one corner, so the capacitance unit is scaled (1.12 pF slow, 1
+# typical, 0.88 fast) with the resistance as it is, as sign-off does with the same rules.
+set top_spef [setting FLAT_TOP_SPEF $root/build/$top/abstract_$corner.spef]
+set block_spef [setting FLAT_BLOCK_SPEF $root/build/$block/abstract_$corner.spef]
 
 # Parasitics may be left out only on purpose, for a netlist that has none yet.
 set with_parasitics [expr {[setting FLAT_PARASITICS 1] ne "0"}]
@@ -41,21 +57,31 @@ foreach path $inputs {
 }
 file mkdir $report_dir
 
-# libraries, slow corner
+# libraries
 # The flow and sign-off read the flow platform's copy of the cell library and of a macro's view
-# where it has one, so this does too. The kit's own cell library is a later revision and reads
-# about 0.35 ns slower on the partition's worst path; FLAT_CELL_LIB selects it.
+# where it has one, so this does too. The kit's own cell library is a later revision with wider
+# pin capacitance ranges, which read about 0.37 ns slower on the partition's worst path at the
+# slow corner. FLAT_CELL_LIB_DIR selects its folder.
 set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty [setting FLAT_CELL_LIB $platform_lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set cell_lib [setting FLAT_CELL_LIB_DIR $platform_lib]/sg13g2_stdcell_$cell_corner($corner).lib
+set macro_libs {}
 foreach size {512x32 256x64 64x64} {
-  set view RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
+  set view RM_IHPSG13_1P_${size}_c2_bm_bist_$macro_corner($corner).lib
   if {[file readable $platform_lib/$view]} {
-    read_liberty $platform_lib/$view
+    lappend macro_libs $platform_lib/$view
   } else {
-    read_liberty $kit/sg13g2_sram/lib/$view
+    lappend macro_libs $kit/sg13g2_sram/lib/$view
   }
 }
+foreach path [concat [list $cell_lib] $macro_libs] {
+  if {![file readable $path]} {
+    puts "FAIL: no file $path"
+    exit 1
+  }
+  read_liberty $path
+}
+puts "corner $corner: cells $cell_lib, SRAMs $macro_corner($corner)"
 
 # both levels, linked flat
 read_verilog $block_netlist
@@ -78,6 +104,9 @@ if {$with_parasitics} {
   foreach copy $copies {
     read_spef -path $copy $block_spef
   }
+  puts "corner $corner: parasitics $top_spef, $block_spef"
+} else {
+  puts "corner $corner: no parasitics"
 }
 
 set ::clock_tree_built 1
@@ -108,6 +137,79 @@ if {$setup < 0} {
 }
 if {$hold < 0} {
   fail "hold slack [format %.3f $hold] ns"
+}
+
+# slack by capturing clock
+proc worst_path {delay args} {
+  set worst ""
+  foreach path_end [sta::find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 {*}$args] {
+    if {$worst eq "" || [get_property $path_end slack] < [get_property $worst slack]} {
+      set worst $path_end
+    }
+  }
+  return $worst
+}
+foreach name $clocks {
+  set slack {}
+  foreach delay {max min} {
+    set path_end [worst_path $delay -to [get_clocks $name]]
+    if {$path_end eq ""} {
+      puts "FAIL: no $delay path is captured by $name"
+      exit 1
+    }
+    lappend slack [get_property $path_end slack]
+    puts "  $name $delay: [get_full_name [get_property $path_end startpoint]] to [get_full_name [get_property $path_end endpoint]]"
+  }
+  puts [format "%s setup slack %8.3f ns, hold slack %8.3f ns" $name {*}$slack]
+}
+
+# Paths across the partitions' edges, each with the net where it crosses. The top's sign-off
+# times these against the partition's timing view, so these figures are the ones to compare.
+proc crossing_net {path_end copies direction} {
+  set inside ""
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set name [get_full_name $pin]
+    set in_copy 0
+    foreach copy $copies {
+      if {[string match $copy/* $name]} {
+        set in_copy 1
+      }
+    }
+    if {$in_copy && ($direction eq "out" || $inside eq "")} {
+      set inside $pin
+    }
+    if {$in_copy && $direction eq "in"} {
+      break
+    }
+  }
+  if {$inside eq ""} {
+    return "?"
+  }
+  return [get_full_name [get_nets -of_objects $inside]]
+}
+
+foreach direction {in out} pin_direction {input output} {
+  set edge_pins {}
+  foreach copy $copies {
+    foreach pin [get_pins $copy/* -filter "direction==$pin_direction"] {
+      if {[get_full_name $pin] ne "$copy/$clock"} {
+        lappend edge_pins $pin
+      }
+    }
+  }
+  set channel [open $report_dir/boundary_hold_$direction.txt w]
+  set first none
+  foreach path_end [sta::find_timing_paths -path_delay min -through $edge_pins -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+    set line [format "%8.3f  %s  %s  %s" [get_property $path_end slack] [crossing_net $path_end $copies $direction] \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+    puts $channel $line
+    if {$first eq "none"} {
+      set first $line
+    }
+  }
+  close $channel
+  puts "boundary hold $direction: $first"
 }
 
 # sample-clock sinks, clock gates aside
@@ -189,6 +291,8 @@ proc first_registers {sram} {
 }
 
 set srams 0
+set worst_local 0.0
+set worst_local_sram ""
 foreach inst [get_cells -hierarchical *] {
   if {![string match RM_IHPSG13_* [get_property $inst ref_name]]} {
     continue
@@ -209,11 +313,16 @@ foreach inst [get_cells -hierarchical *] {
     }
   }
   puts [format "  %-70s clock %6.3f ns, %3d output registers, local skew %+.3f ns" $name $own [llength $registers] $worst]
+  if {abs($worst) >= abs($worst_local)} {
+    set worst_local $worst
+    set worst_local_sram $name
+  }
   if {abs($worst) > $local_skew_limit} {
     fail [format "%s local skew %.3f ns, limit %.2f" $name $worst $local_skew_limit]
   }
 }
 puts "SRAMs checked: $srams"
+puts [format "%s local skew at SRAMs %+.3f ns, %s" $clock $worst_local $worst_local_sram]
 
 if {$::failures > 0} {
   puts "flat timing: FAIL ($::failures)"
