@@ -342,11 +342,12 @@ handoff: layout
 	    --note "parasitics: the kit's extraction rules ($(notdir $(RCX_RULES))) give one corner; each level's SPEF is that extraction with the capacitance unit at 1.12 pF for slow (maximum RC), 1 pF for typ and 0.88 pF for fast (minimum RC), resistance nominal, as sign-off scales the same rules" \
 	    --note "timing models: one session a corner, from the routed database with its own extraction; the top's reads the partition's model of the same corner" \
 	    --note "port budgets of darwen_bem met on darwen_bem_slow.lib with darwen_bem_slow_arrival.txt (make model-timing)" \
+	    --note "constraints: each level's SDC of each mode as the timer holds it on the routed database, with the register that each port budget counts from named" \
 	    --out $(HANDOFF)/MANIFEST.txt
 	cat $(HANDOFF)/MANIFEST.txt
 
 # Each level's constraints of each mode as the timer holds them on the routed database, with
-# the register that each port budget counts from named, so that they read without the helper
+# the register that each port budget counts from named, so that they read without the procedure
 # that chooses it. RESOLVE_ENV may name another SDC (RESOLVE_SDC) for the bad case.
 HANDOFF_MODES := func shift
 

@@ -1,55 +1,179 @@
 Darwen-BEM integration notes
 ============================
 
-These notes are for the chip team that places ``darwen_bem`` in the baseband
-ASIC. The function is in the *Darwen-BEM specification* and the ports and
-registers in the *Darwen-BEM interface*.
+``darwen_bem`` is a hard block of 2,611.68 x 2,672.46 um (6.98 mm2) for the
+baseband ASIC. It holds four copies of the carrier partition ``bem_carrier`` and
+23 SRAMs, and routes on every layer up to TopMetal2. These notes are for the chip
+team that places it. The function is in the *Darwen-BEM specification* and the
+ports and registers in the *Darwen-BEM interface*. Figures name the run that gave
+them, and the README says which runs are signed off.
 
 Views handed over
 -----------------
+
+``make handoff`` builds every view from the routed databases into
+``build/handoff``. Its ``MANIFEST.txt`` is generated with them and gives the
+level, corner, commit and digest of each file.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - made by
-   * - top GDS with the four partitions and all 23 SRAMs merged in
-     - ``make handoff``
-   * - partition abstract (LEF) and timing model (Liberty, slow, typical and
-       fast)
-     - ``make handoff``
-   * - top and partition netlists, SPEF of each corner, SDC of each mode
-     - ``make handoff``
-   * - usable macro list, written from the installed kit
-     - ``make macros``
+     - ``darwen_bem``
+     - ``bem_carrier``
+   * - layout
+     - ``darwen_bem.gds``, partitions and SRAMs merged in, checked for
+       withdrawn macros
+     - inside the top's GDS
+   * - abstract
+     - ``darwen_bem.lef``
+     - ``bem_carrier.lef``
+   * - timing model, slow, typical and fast
+     - ``darwen_bem_CORNER.lib``
+     - ``bem_carrier_CORNER.lib``
+   * - mean clock arrival at the registers, each corner
+     - ``darwen_bem_CORNER_arrival.txt``
+     -
+   * - netlist
+     - ``darwen_bem.v``
+     - ``bem_carrier.v``
+   * - parasitics, each corner
+     - ``darwen_bem_CORNER.spef``
+     - ``bem_carrier_CORNER.spef``
+   * - constraints, ``func`` and ``shift``
+     - ``darwen_bem.MODE.sdc``
+     - ``bem_carrier.MODE.sdc``
+   * - usable macro list, from the installed kit
+     - ``usable.txt``
+     -
 
-The figures behind each view, and whether it is signed off, are in the README.
+The kit's extraction rules have a single corner. Each SPEF is that extraction
+with the capacitance unit set to 1.12 pF at slow (maximum RC), 1 pF at typical
+and 0.88 pF at fast (minimum RC), and resistance as extracted, which is how
+sign-off treats the same rules. Each timing model was written in a session of its
+own with only its corner loaded, from that corner's SPEF, and the top's model
+reads the partition's model of the same corner.
+
+The source constraints in ``constraints/`` pick the register that each port
+budget counts from with a procedure of the sign-off installation. The hand-off SDC
+files are those constraints as the timer holds them on the routed database, with
+that register named, so that they read without that procedure.
+
+Outline and pins
+----------------
+
+The outline is about square, with the partitions in a 2x2 array either side of a
+vertical spine. Pins sit on all four edges by interface:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interface
+     - pins
+     - layers
+   * - north
+     - AHB-Lite slave, ``clk_fabric``, ``rst_fabric_n``
+     - 115
+     - Metal2, Metal4
+   * - west
+     - correction input (``corr_*``), network clock reference (``ncr_*``)
+     - 99
+     - Metal3, Metal5
+   * - east
+     - DAC stream (``dac_*``), ``clk_sample``, ``rst_sample_n``
+     - 35
+     - Metal3, Metal5
+   * - south
+     - scan (``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``)
+     - 42
+     - Metal2, Metal4
+
+Each signal pin carries the router's antenna figures in the LEF. The 144 top
+ports have an antenna diode beside their first gate.
+
+Supplies
+--------
+
+One supply pair, ``VDD`` and ``VSS``, on horizontal TopMetal2 straps 8 um wide
+that run across the whole width: 42 for ``VDD`` and 41 for ``VSS``, each net at a
+64 um pitch, 16 um apart. They are the supply pins in the LEF, and the chip's
+grid is expected to feed them from TopMetal2 at the east and west ends or from
+above. The static IR-drop limit of 3% per rail is shared, 1.5% inside a
+partition and 1.5% at the top. Sign-off fed the top's grid at its TopMetal2 pins
+and read 0.081% of drop, and the partition's grid fed at its TopMetal1 pins
+0.02% (signoff-7).
 
 Clocks and port timing
 ----------------------
 
-``clk_sample`` enters on the east edge and ``clk_fabric`` on the north edge.
-They are asynchronous, and the only crossings are the register bridge's
-handshake and the two reset synchronizers.
+``clk_sample`` (127.5 MHz) enters on the east edge and ``clk_fabric`` (62.5 MHz)
+on the north edge. They are asynchronous, and the only crossings are the
+register bridge's handshake and the two reset synchronizers.
+
+The tree inside the block takes ``clk_sample`` from its pin to every sink in 2.16
+to 2.42 ns at the slow corner, with 0.26 ns of skew over all 22,412 sinks of both
+levels (flat-timing-4). The mean arrival at the top's registers, which the port
+budgets count from, is in the table below. The chip's tree must deliver
+``clk_sample`` to the DAC interface and the hub receive path, and ``clk_fabric``
+to the AHB master, with the same insertion, or the budgets shrink by the
+difference.
+
+.. list-table:: Mean clock arrival at the top's registers, ns (handoff-1)
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typical
+     - fast
+   * - ``clk_sample``
+     - 2.238
+     - 1.412
+     - 0.940
+   * - ``clk_fabric``
+     - 0.543
+     - 0.339
+     - 0.223
 
 The port budgets of the specification (DAC stream 3.5 ns, correction input
-3.9 ns, network clock reference 3.1 ns, AHB-Lite 8 ns each way) count from the
-mean clock arrival at the block's port registers. The chip's clock tree must
-therefore deliver ``clk_sample`` to the DAC interface and to the hub receive
-path with the block's insertion delay (2.11 to 2.37 ns from the ``clk_sample`` pin to
-the sinks at the slow corner, flat timing of layout 3), or the budgets shrink by
-the difference. The same holds for ``clk_fabric`` and the
-AHB master.
+3.9 ns, network clock reference 3.1 ns, AHB-Lite 8 ns each way) are the chip's
+share of the period, counted from that mean arrival. The top's timing model has
+its arcs from the clock pins, so with the model each input delay is the budget
+plus the mean arrival and each output delay the budget minus it. ``make
+model-timing`` reads the slow model alone in a one-cell wrapper in this way,
+with the specification's clocks, uncertainties, driver and load:
 
-Timing views and the cell library
----------------------------------
+.. list-table:: Port budgets on the top's slow model, ns (handoff-1)
+   :header-rows: 1
 
-The layout, the partition's timing models and the sign-off were all timed with
-the flow platform's copy of the standard-cell Liberty (revision 0.1.3). The
-kit's own copy is a later revision (0.1.4) and is slower on the partition's
-worst path: flat setup slack at the slow corner is +0.453 ns with the first and
-+0.089 ns with the second. A chip timed with the later revision still meets the
-sample clock, with that smaller margin.
+   * - interface
+     - budget
+     - setup slack
+     - hold slack
+   * - correction input
+     - 3.9
+     - 1.464
+     - 0.854
+   * - ``corr_ready``
+     - 3.9
+     - 1.628
+     - 1.838
+   * - network clock reference
+     - 3.1
+     - 1.990
+     - 0.504
+   * - DAC stream
+     - 3.5
+     - 2.628
+     - 0.926
+   * - AHB-Lite input
+     - 8.0
+     - 3.685
+     - 0.920
+   * - AHB-Lite output
+     - 8.0
+     - 5.723
+     - 0.989
 
 Resets
 ------
@@ -58,37 +182,100 @@ Both resets are active low and may assert at any time. A reset of one domain
 alone leaves the other running. ``rst_sample_n`` is synchronized inside the block
 in each domain. ``rst_fabric_n`` also reaches the AHB slave's own flip-flops
 directly, so that a transfer in the first cycle after the release is seen. The
-chip's reset controller must therefore release ``rst_fabric_n`` on ``clk_fabric``,
-as it does for the AHB master, and its release is timed against ``clk_fabric``. While the sample domain is in reset the DAC
-outputs read zero, ``dac_valid`` is low, ``corr_ready`` is low and AHB accesses
-end with ERROR. SRAM contents survive either reset, so the waveform library,
-plan and terminal table need not be reloaded.
+chip's reset controller must therefore release ``rst_fabric_n`` synchronously to
+``clk_fabric``, as it does for the AHB master. Sign-off lists that input as a
+crossing it does not check. While the sample domain is in reset the DAC outputs
+read zero, ``dac_valid`` and ``corr_ready`` are low and AHB accesses end with
+ERROR. SRAM contents survive either reset, so the waveform library, plan and
+terminal table need not be reloaded.
 
 Test
 ----
 
-Full scan with 20 chains: ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` serve
-partition k, and bits 19:16 the top (16 to 18 on ``clk_sample``, 19 on
-``clk_fabric``). In shift both clocks run at 40 ns with ``scan_en`` and
-``test_mode`` high.
+Full scan with 20 chains, each on one clock and inside one level:
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-One supply pair, ``VDD`` and ``VSS``, on TopMetal2 straps across the die. The
-static IR-drop limit of 3% per rail is shared equally between the top and the
-partitions.
+   * - chains
+     - level
+     - clock
+     - flip-flops each
+   * - ``scan_in[4k+3:4k]`` to ``scan_out[4k+3:4k]``
+     - partition ``u_carrierk``
+     - ``clk_sample``
+     - 1,058 or 1,059
+   * - 16 to 18
+     - top
+     - ``clk_sample``
+     - 1,818 to 1,820
+   * - 19
+     - top
+     - ``clk_fabric``
+     - 117
 
-Layout
-------
+In ``shift`` both clocks run at 25 MHz (40 ns) with ``scan_en`` and ``test_mode``
+high, and each internal reset follows its port. Clock gates are opened by
+``scan_en``. The chains were shifted through in a zero-delay simulation of the
+final netlists (``make verify``), and shift timing is part of both levels'
+sign-off.
 
-Every layer up to TopMetal2 is used inside the outline, so nothing can be
-routed across it. TopMetal2 signal wires keep 5 um from the 8 um supply straps,
-which the kit's wide-line spacing rule (TM2.bR) asks for. Chip wiring that
-joins the straps at the outline must keep the same distance from the block's
-TopMetal2 signal wires.
+Layers, keep-outs and antennas
+------------------------------
 
-The GDS carries filler cells but no metal or front-end fill, and sign-off has
-not checked the kit's density rules on it. Fill and the density check are left
-to chip finishing. SRAM and partition contents were checked in their own runs
-and stand as black boxes in the top's DRC and LVS.
+Every layer up to TopMetal2 is used inside the outline, so no chip wiring can
+cross it. The partitions use Metal1 to TopMetal1, and the top adds TopMetal2 for
+the straps and long signal wires. TopMetal2 signal wires keep 5 um from the
+8 um straps, which the kit's wide-line spacing rule (TM2.bR) asks for, and the
+LEF's TopMetal2 obstruction covers these keep-outs. They end at the outline.
+Chip wiring that joins the straps at the outline must keep the same 5 um from
+the block's TopMetal2 signal wires near the edge.
+
+The kit's antenna deck counts any diffusion on a net as protection, even one
+joined only through a higher metal. A copy that counts a layer's area unless a
+diffusion is joined at or below it found no marker on the merged top GDS
+(antenna-1). The chip's own antenna check can take the pins' antenna figures
+from the LEF.
+
+Fill and density
+----------------
+
+The GDS carries filler cells but no metal or front-end fill, and the kit's
+density rules were not checked. Fill and the density check are left to chip
+finishing. The SRAMs are the kit's own layouts and stand as black boxes in the
+top's DRC and LVS.
+
+Cell library revisions
+----------------------
+
+The layout, the timing models and the sign-off use the flow platform's copy of
+the standard-cell Liberty. The kit's own copy is a later revision that gives
+many cell inputs a range of capacitance, and the timer loads late paths with the
+top of that range. The partition's ECO stage sizes cells on its routed database
+until setup also holds with the later revision. A chip team may time the block
+with either:
+
+.. list-table:: Flat timing of the whole hierarchy, worst slack in ns (flat-timing-4)
+   :header-rows: 1
+
+   * - check
+     - platform copy
+     - kit revision
+   * - setup, slow corner
+     - +0.410
+     - +0.069
+   * - hold, slow corner
+     - +0.315
+     - +0.264
+   * - hold, fast corner
+     - +0.060
+     - +0.046
+
+What was not checked
+--------------------
+
+- Density rules and fill, as above.
+- ``rst_fabric_n``'s release, which the chip must time on ``clk_fabric``.
+- The SRAMs' insides, in DRC, LVS and the antenna runs.
+- Gate-level and scan simulations are zero-delay.
+- Power is an estimate at the typical corner without glitch power.

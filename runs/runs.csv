@@ -21,3 +21,8 @@ flat-timing-3,88eee12,darwen_bem,flat,0.453,0.0,0.225,,,,,"make verify flat-timi
 signoff-carrier-6,05d168e,bem_carrier,signoff,0.420,0.0,0.050,0,0,580251,33284,"SIGNOFF PASS with the partition bench; mutants 28 of 30, control 20 of 20"
 signoff-clean-1,259ebfe,all,signoff,0.420,0.0,0.050,0,0,,,"make signoff from a clean clone: SIGNOFF PASS at both levels (top +0.552 setup, +0.068 hold), own checks passed; 41 min"
 size-1,99d776c,all,synthesis,,,,,,,179012,"placed cells of the whole design (4 x 37650 + 28412); lane costs 16600 synthesized, about 18700 placed (LANES 1 and 3 synthesized)"
+flat-timing-4,2018835,darwen_bem,flat,0.410,0.0,0.060,,,,,"three corners, own per-corner extraction: slow setup +0.410 hold +0.315; typ +2.255/+0.172; fast +2.802/+0.060; kit cell library slow +0.069 (ECO; -0.049 before) fast hold +0.046; skew 0.260 ns; insertion 2.158 to 2.417 ns"
+antenna-1,2018835,darwen_bem,antenna,,,,,0,,,"strict antenna deck on the merged top GDS: 0 markers, 14 min; bad case reported at Ant.b_Metal1"
+handoff-1,2018835,all,handoff,,,,,,,,"25 views with manifest; abstracts match layouts; 166 keep-outs inside the top LEF; port budgets on the top's slow model met (worst correction input +1.464 ns)"
+signoff-carrier-7,fcded64,bem_carrier,signoff,0.526,0.0,0.050,0,0,580252,33284,"SIGNOFF PASS, 29 passed, with the ECO stage; 13 min at -j 8; mutants 28 of 30, control 19 of 20"
+signoff-top-6,fcded64,darwen_bem,signoff,0.027,0.0,0.058,0,0,563212,22822,"SIGNOFF PASS, 30 passed; func setup +0.547, shift setup +0.027 (rst_sample_n to u_terminal.term_done, max delay 10 ns); 18 min at -j 4"

@@ -4,7 +4,7 @@ bem_carrier,bench_max_start_latency_cycles,24
 bem_carrier,bench_min_start_latency_cycles,24
 bem_carrier,bench_start_latency_cycles,24
 bem_carrier,bench_stream_samples_per_kcycle,1000
-bem_carrier,cell_area_um2,580251
+bem_carrier,cell_area_um2,580252
 bem_carrier,core_area_um2,1.39432e+06
 bem_carrier,die_area_um2,1.44668e+06
 bem_carrier,excepted_endpoints,0
@@ -12,7 +12,7 @@ bem_carrier,exceptions,4
 bem_carrier,hold_slack_ns,0.049634
 bem_carrier,period_ns,7.843
 bem_carrier,power_mw,7.84178
-bem_carrier,setup_slack_ns,0.420489
+bem_carrier,setup_slack_ns,0.526383
 bem_carrier,synth_cells,33284
 bem_carrier,timed_endpoints,18132
 bem_carrier,wire_length_um,1.47222e+06
@@ -21,17 +21,17 @@ darwen_bem,bench_max_start_latency_cycles,24
 darwen_bem,bench_min_start_latency_cycles,24
 darwen_bem,bench_start_latency_cycles,24
 darwen_bem,bench_stream_samples_per_kcycle,1000
-darwen_bem,cell_area_um2,563141
+darwen_bem,cell_area_um2,563212
 darwen_bem,core_area_um2,6.95987e+06
 darwen_bem,die_area_um2,6.97961e+06
 darwen_bem,excepted_endpoints,4532
 darwen_bem,exceptions,16
-darwen_bem,hold_slack_ns,0.068231
+darwen_bem,hold_slack_ns,0.057855
 darwen_bem,max_delays_ns,17.843
 darwen_bem,period_ns,7.843
-darwen_bem,power_mw,50.5892
-darwen_bem,setup_slack_ns,0.552086
+darwen_bem,power_mw,50.556
+darwen_bem,setup_slack_ns,0.027412
 darwen_bem,start_latency_spread_cycles,0
 darwen_bem,synth_cells,22822
 darwen_bem,timed_endpoints,25667
-darwen_bem,wire_length_um,2.27261e+06
+darwen_bem,wire_length_um,2.28963e+06

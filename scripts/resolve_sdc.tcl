@@ -1,5 +1,5 @@
 # A level's constraints of one mode with the port budgets' reference pins resolved on its
-# routed database, so that the hand-off SDC reads without the sign-off helper
+# routed database, so that the hand-off SDC reads without the sign-off procedure file
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 
@@ -34,7 +34,7 @@ set text [read $handle]
 close $handle
 set references [regexp -all -- {-reference_pin} $text]
 if {[regexp -- {sdc\.tcl|at_mean_arrival} $text]} {
-  puts "FAIL resolve_sdc: $::env(CHECK_REPORT) still names the sign-off helper"
+  puts "FAIL resolve_sdc: $::env(CHECK_REPORT) still names the sign-off procedure file"
   exit 1
 }
 if {$references == 0} {
