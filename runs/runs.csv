@@ -26,3 +26,5 @@ antenna-1,2018835,darwen_bem,antenna,,,,,0,,,"strict antenna deck on the merged 
 handoff-1,2018835,all,handoff,,,,,,,,"25 views with manifest; abstracts match layouts; 166 keep-outs inside the top LEF; port budgets on the top's slow model met (worst correction input +1.464 ns)"
 signoff-carrier-7,fcded64,bem_carrier,signoff,0.526,0.0,0.050,0,0,580252,33284,"SIGNOFF PASS, 29 passed, with the ECO stage; 13 min at -j 8; mutants 28 of 30, control 19 of 20"
 signoff-top-6,fcded64,darwen_bem,signoff,0.027,0.0,0.058,0,0,563212,22822,"SIGNOFF PASS, 30 passed; func setup +0.547, shift setup +0.027 (rst_sample_n to u_terminal.term_done, max delay 10 ns); 18 min at -j 4"
+release-1,ebfa6e8,all,signoff,0.027,0.0,0.050,0,0,,,"clean clone: make signoff exit 0 (SIGNOFF PASS both levels, own checks passed) in 52 min; signoff --release PASS at both levels (7 and 15 min); figures equal signoff-7"
+ci-release-1,ebfa6e8,all,ci,,,,,,,,".ci/run on a fresh clone with an empty home: 54 passed, 0 failed, 14 min"
