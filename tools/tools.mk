@@ -40,6 +40,13 @@ define layout_stage
 	$(STAMP) outputs $@ --since $(BUILD)/$(1)/stamps/$(2).start $(BUILD)/$(1)
 endef
 
+# a layout script $(3) of level $(1) in folder $(2), logged to $(4), with the further settings $(5)
+define layout_script
+	@mkdir -p $(2)
+	DESIGN=$(1) BUILD_DIR=$(2) THREADS=$(THREADS) PYTHON_EXE=$(PYTHON_EXE) $(5) \
+	    $(LAYPNR) -exit -no_init -threads $(THREADS) -log $(4) $(3) > /dev/null || { tail -30 $(4); exit 1; }
+endef
+
 # A check script $(2) on level $(1)'s layout $(3), logged to $(4), with CHECK_REPORT set to $(5)
 # and the further settings $(6) in its environment. The script ends with a non-zero exit on a failure.
 define layout_check
