@@ -34,6 +34,7 @@ design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(
 .DEFAULT_GOAL := all
 include tools/tools.mk
 include tools/verify.mk
+include eco/eco.mk
 
 .PHONY: all macros synth layout check check-withdrawn check-withdrawn-bad check-eq-bad eq eq-final bench sim ci clean FORCE
 FORCE:
