@@ -319,6 +319,9 @@ print-%:
 # constraints, the usable macro list and a manifest. Each corner's SPEF is the one its timing
 # model was written from.
 HANDOFF := $(BUILD)/handoff
+# each level's folder of final views, so that a later release can hand off another layout
+LEVEL_DIR_bem_carrier ?= $(BUILD)/bem_carrier
+LEVEL_DIR_darwen_bem ?= $(BUILD)/darwen_bem
 HANDOFF_CHECKS := $(CHECKS)/handoff
 HANDOFF_CORNERS := $(CORNERS_abstract)
 SRAMS_USED := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -327,14 +330,14 @@ RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns
 .PHONY: handoff handoff-arrival check-abstract check-abstract-bad model-timing model-timing-bad
 handoff: layout
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	$(PYTHON_EXE) scripts/merge_gds.py --top $(BUILD)/darwen_bem/$(FINAL).gds \
-	    --cells $(BUILD)/bem_carrier/$(FINAL).gds $(foreach m,$(SRAMS_USED),$(shell grep '/$(m).gds$$' $(BUILD)/macros/gds.txt)) \
-	    --lef $(BUILD)/bem_carrier/bem_carrier.lef $(foreach m,$(SRAMS_USED),$(shell grep '/$(m).lef$$' $(BUILD)/macros/lef.txt)) \
+	$(PYTHON_EXE) scripts/merge_gds.py --top $(LEVEL_DIR_darwen_bem)/$(FINAL).gds \
+	    --cells $(LEVEL_DIR_bem_carrier)/$(FINAL).gds $(foreach m,$(SRAMS_USED),$(shell grep '/$(m).gds$$' $(BUILD)/macros/gds.txt)) \
+	    --lef $(LEVEL_DIR_bem_carrier)/bem_carrier.lef $(foreach m,$(SRAMS_USED),$(shell grep '/$(m).lef$$' $(BUILD)/macros/lef.txt)) \
 	    --out $(HANDOFF)/darwen_bem.gds
 	$(PYTHON_EXE) scripts/check_withdrawn.py --withdrawn $(BUILD)/macros/withdrawn.txt $(HANDOFF)/darwen_bem.gds
-	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/$(level).lef $(HANDOFF)/ && cp $(BUILD)/$(level)/$(FINAL).v $(HANDOFF)/$(level).v && \
-	    $(foreach corner,$(HANDOFF_CORNERS),cp $(BUILD)/$(level)/$(level)_$(corner).lib $(HANDOFF)/ && \
-	    cp $(BUILD)/$(level)/abstract_$(corner).spef $(HANDOFF)/$(level)_$(corner).spef &&)) true
+	$(foreach level,$(LEVELS),cp $(LEVEL_DIR_$(level))/$(level).lef $(HANDOFF)/ && cp $(LEVEL_DIR_$(level))/$(FINAL).v $(HANDOFF)/$(level).v && \
+	    $(foreach corner,$(HANDOFF_CORNERS),cp $(LEVEL_DIR_$(level))/$(level)_$(corner).lib $(HANDOFF)/ && \
+	    cp $(LEVEL_DIR_$(level))/abstract_$(corner).spef $(HANDOFF)/$(level)_$(corner).spef &&)) true
 	cp $(BUILD)/macros/usable.txt $(HANDOFF)/
 	$(MAKE) -s $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level).$(mode).sdc))
 	$(MAKE) -s handoff-arrival
@@ -353,7 +356,7 @@ handoff: layout
 HANDOFF_MODES := func shift
 
 $(HANDOFF)/%.sdc: FORCE
-	$(call layout_check,$(basename $*),scripts/resolve_sdc.tcl,$(BUILD)/$(basename $*)/$(FINAL).odb,$(HANDOFF_CHECKS)/resolve_$*.log,$@,SDC_MODE=$(subst .,,$(suffix $*)) $(RESOLVE_ENV))
+	$(call layout_check,$(basename $*),scripts/resolve_sdc.tcl,$(LEVEL_DIR_$(basename $*))/$(FINAL).odb,$(HANDOFF_CHECKS)/resolve_$*.log,$@,BUILD_DIR=$(LEVEL_DIR_$(basename $*)) SDC_MODE=$(subst .,,$(suffix $*)) $(RESOLVE_ENV))
 
 # The bad case: constraints with no port budget against the clock tree must be refused.
 resolve-sdc-bad:
@@ -375,15 +378,15 @@ handoff-arrival:
 	done
 
 $(HANDOFF)/darwen_bem_%_arrival.txt: FORCE
-	$(call layout_check,darwen_bem,scripts/clock_arrival.tcl,$(BUILD)/darwen_bem/$(FINAL).odb,$(HANDOFF_CHECKS)/clock_arrival_$*.log,$@,CORNER=$* SDC_FILE=constraints/darwen_bem.func.sdc)
+	$(call layout_check,darwen_bem,scripts/clock_arrival.tcl,$(LEVEL_DIR_darwen_bem)/$(FINAL).odb,$(HANDOFF_CHECKS)/clock_arrival_$*.log,$@,BUILD_DIR=$(LEVEL_DIR_darwen_bem) CORNER=$* SDC_FILE=constraints/darwen_bem.func.sdc)
 	grep '^clock_arrival' $(HANDOFF_CHECKS)/clock_arrival_$*.log
 
 # Each level's LEF against its final DEF: the same pins, and at the top every TopMetal2 keep-out
 # beside the straps under the abstract's obstructions.
 check-abstract:
-	$(PYTHON) scripts/check_abstract.py --lef $(HANDOFF)/darwen_bem.lef --def $(BUILD)/darwen_bem/$(FINAL).def \
+	$(PYTHON) scripts/check_abstract.py --lef $(HANDOFF)/darwen_bem.lef --def $(LEVEL_DIR_darwen_bem)/$(FINAL).def \
 	    --macro darwen_bem --keepout-layer TopMetal2
-	$(PYTHON) scripts/check_abstract.py --lef $(HANDOFF)/bem_carrier.lef --def $(BUILD)/bem_carrier/$(FINAL).def \
+	$(PYTHON) scripts/check_abstract.py --lef $(HANDOFF)/bem_carrier.lef --def $(LEVEL_DIR_bem_carrier)/$(FINAL).def \
 	    --macro bem_carrier
 
 # The bad case: an abstract that lacks a pin and leaves a keep-out past the outline uncovered.

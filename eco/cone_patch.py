@@ -106,6 +106,11 @@ def main():
             elif master not in outputs:
                 block_pins.setdefault(net, (name, pin))
 
+    # Cells that the RTL instantiates by name (bypass multiplexers, clock gates) keep it in
+    # both netlists and in the layout, so a cone stops at them.
+    instantiated = {name for name in patched if name in released and not re.fullmatch(r"_\d+_", name)
+                    and "$" not in name and is_logic(patched[name][0])}
+
     registers = {name for name, (master, _) in patched.items() if is_register(master)}
     released_registers = {name for name, (master, _) in released.items() if is_register(master)}
     if not released_registers & registers:
@@ -131,7 +136,9 @@ def main():
                 sys.exit(f"cone_patch: net {net} has no driver")
             name, pin = driver[net]
             master, pins = patched[name]
-            if is_logic(master):
+            if name in instantiated:
+                leaves[net] = ("pin", name, pin)
+            elif is_logic(master):
                 cells.add(name)
                 cells_by_output[net] = name
                 stack.extend(other for input_pin, other in pins.items() if input_pin not in outputs[master])

@@ -77,11 +77,89 @@ $(ECO)/stamps/abstract: FORCE $(ECO_TOP)/$(FINAL).odb | $(ECO)/stamps
 	$(file >$@.recipe,$(value layout_script) $(LAYOUT_VERSION) $(CORNERS_abstract))
 	@$(STAMP) inputs $@ $@.recipe $(ECO_TOP)/$(FINAL).odb flow/abstract.tcl flow/common.tcl $(wildcard flow/darwen_bem/*)
 
-$(ECO_TOP)/abstract.done: $(ECO)/stamps/abstract
-	$(foreach corner,$(CORNERS_abstract),$(call layout_script,darwen_bem,$(ECO_TOP),flow/abstract.tcl,$(ECO_TOP)/abstract_$(corner).log,CORNER=$(corner) SDC_FILE=constraints/darwen_bem.func.sdc FLOW_SETTINGS=eco/settings.tcl)
-	)
+# one session a corner
+define eco_abstract_rules
+$(ECO_TOP)/abstract_$(1).done: $(ECO)/stamps/abstract
+	$$(call layout_script,darwen_bem,$(ECO_TOP),flow/abstract.tcl,$(ECO_TOP)/abstract_$(1).log,CORNER=$(1) SDC_FILE=constraints/darwen_bem.func.sdc FLOW_SETTINGS=eco/settings.tcl)
+	touch $$@
+endef
+$(foreach corner,$(CORNERS_abstract),$(eval $(call eco_abstract_rules,$(corner))))
+
+$(ECO_TOP)/abstract.done: $(foreach corner,$(CORNERS_abstract),$(ECO_TOP)/abstract_$(corner).done)
 	touch $@
 
 eco-layout: $(ECO_TOP)/$(FINAL).odb
 eco-abstract: $(ECO_TOP)/abstract.done
 .PHONY: eco-layout eco-abstract
+
+# Equivalence with the patched RTL: its own netlist, and the ECO's final netlist with its scan
+# chains. The bad case is release 1.0's final netlist, which must differ from it.
+eco-eq: $(ECO_TOP)/synth.v
+	$(call equivalence,darwen_bem,$(BLACKBOXES_darwen_bem),$(ECO_TOP),$(call eco_files,darwen_bem))
+	echo "equivalence of the patched RTL's netlist: pass"
+
+eco-eq-final: $(ECO_TOP)/$(FINAL).odb
+	$(call equivalence,darwen_bem,$(BLACKBOXES_darwen_bem),$(ECO_TOP),$(call eco_files,darwen_bem),0,$(ECO_TOP)/$(FINAL).v,eq_final)
+	echo "equivalence of the ECO's final netlist with the patched RTL: pass"
+
+eco-eq-bad: $(ECO_SRC)/applied.txt
+	$(call equivalence,darwen_bem,$(BLACKBOXES_darwen_bem),$(ECO_TOP),$(call eco_files,darwen_bem),1,$(BUILD)/darwen_bem/$(FINAL).v,eq_released)
+	grep -q 'NOT-EQUIVALENT' $(ECO_TOP)/eq_released/eqcheck.out
+	echo "eco-eq-bad: release 1.0's netlist differs from the patched RTL, as it must"
+
+.PHONY: eco-eq eco-eq-final eco-eq-bad
+
+# Flat timing of the ECO's layout at each corner, with the platform's cell library and with the
+# kit's later revision at the corners that bound setup and hold
+ECO_FLAT := $(ECO)/flat_timing
+
+define eco_flat_rules
+eco-flat-$(1)-$(2): $(ECO_TOP)/abstract.done
+	$$(call layout_check,darwen_bem,scripts/flat_timing.tcl,$(ECO_TOP)/$(FINAL).odb,$(ECO_FLAT)/$(1)/$(2)/flat_timing.log,,FLAT_CORNER=$(2) FLAT_REPORT_DIR=$(ECO_FLAT)/$(1)/$(2) FLAT_TOP_NETLIST=$(ECO_TOP)/$(FINAL).v FLAT_TOP_SPEF=$(ECO_TOP)/abstract_$(2).spef $(3))
+	grep -E '^(corner|worst|clk_|boundary)' $(ECO_FLAT)/$(1)/$(2)/flat_timing.log
+
+.PHONY: eco-flat-$(1)-$(2)
+endef
+$(foreach corner,slow typ fast,$(eval $(call eco_flat_rules,platform,$(corner),)))
+$(foreach corner,slow fast,$(eval $(call eco_flat_rules,kit,$(corner),FLAT_CELL_LIB_DIR=$(KIT_CELL_LIB_DIR))))
+
+eco-flat-timing: eco-flat-platform-slow eco-flat-platform-typ eco-flat-platform-fast eco-flat-kit-slow eco-flat-kit-fast
+.PHONY: eco-flat-timing
+
+# The verify set on the ECO's netlist and the patched RTL and bench: lane latency, the scan
+# shift through every chain (lengths from the netlist), reset from X and idle-to-full power.
+# The released placement log does not hold the ECO's chains, so the stitch summary is not read.
+eco-verify: $(ECO_TOP)/$(FINAL).odb
+	$(MAKE) lane-latency scan-shift-darwen_bem reset-x power-ratio VERIFY=$(ECO)/verify \
+	    VERIFY_NETLIST_darwen_bem=$(ECO_TOP)/$(FINAL).v VERIFY_SPEF_darwen_bem=$(ECO_TOP)/$(FINAL).spef \
+	    VERIFY_LOG_darwen_bem=$(ECO_TOP)/no_placement_log BENCH_DESIGN=designs/darwen_bem_eco.json \
+	    'design_files=$$(call eco_files,$$(1))'
+.PHONY: eco-verify
+
+# Hand-off views of release 1.1, and a check that the top's LEF and the partition's views
+# are release 1.0's
+ECO_HANDOFF := $(ECO)/handoff
+
+eco-handoff: $(ECO_TOP)/abstract.done
+	$(MAKE) handoff
+	$(MAKE) handoff HANDOFF=$(ECO_HANDOFF) HANDOFF_CHECKS=$(CHECKS)/eco_handoff LEVEL_DIR_darwen_bem=$(ECO_TOP)
+	$(MAKE) eco-views
+
+eco-views:
+	$(PYTHON) eco/compare_views.py --reference $(HANDOFF)/MANIFEST.txt --manifest $(ECO_HANDOFF)/MANIFEST.txt \
+	    --same 'bem_carrier*' --same darwen_bem.lef --differ darwen_bem.v --differ darwen_bem.gds
+
+# The bad case: a reference whose top LEF digest differs must fail.
+eco-views-bad:
+	@mkdir -p $(CHECKS)/eco_handoff
+	sed -E 's/^(darwen_bem\.lef .* )[0-9a-f]{64}$$/\10000000000000000000000000000000000000000000000000000000000000000/' \
+	    $(HANDOFF)/MANIFEST.txt > $(CHECKS)/eco_handoff/bad_reference.txt
+	status=0; $(PYTHON) eco/compare_views.py --reference $(CHECKS)/eco_handoff/bad_reference.txt \
+	    --manifest $(ECO_HANDOFF)/MANIFEST.txt --same 'bem_carrier*' --same darwen_bem.lef \
+	    > $(CHECKS)/eco_handoff/bad_case.log 2>&1 || status=$$?; \
+	cat $(CHECKS)/eco_handoff/bad_case.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL darwen_bem.lef' $(CHECKS)/eco_handoff/bad_case.log; \
+	then echo "eco-views-bad: the bad case fails, as it must"; \
+	else echo "eco-views-bad: the bad case was not refused (exit $$status)"; exit 1; fi
+
+.PHONY: eco-handoff eco-views eco-views-bad

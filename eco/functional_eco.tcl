@@ -276,7 +276,14 @@ dict for {net_name pins} $leaf_loads {
     }
     continue
   }
+  # A port's own net is left alone, so that its pin and antenna figures stay release 1.0's.
   set copies [buffered_copies [lindex $net 1]]
+  if {[llength [[lindex $net 1] getBTerms]]} {
+    set copies [lrange $copies 1 end]
+  }
+  if {![llength $copies]} {
+    error "eco: leaf $net_name has no copy behind a buffer"
+  }
   set target [nearest_net $copies $anchor [llength $pins]]
   if {$target eq ""} {
     if {[llength $pins] > $max_fanout - 1} {
