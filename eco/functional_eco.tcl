@@ -427,13 +427,43 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Free sites under released Metal1 wires are blocked while the new cells are legalized. A cell
+# placed there shorts its pins to the wire, and the router then moves the wire's whole net.
+set margin [expr {200 * $dbu}]
+set window [odb::Rect]
+$window mergeInit
+foreach inst $new_insts {
+  lassign [$inst getLocation] x y
+  $window merge [odb::Rect [expr {$x - $margin}] [expr {$y - $margin}] [expr {$x + $margin}] [expr {$y + $margin}]]
+}
+set blockages {}
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND} || ![$window overlaps [$wire getBBox]]} {
+    continue
+  }
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] eq "Metal1"} {
+      lappend blockages [odb::dbBlockage_create $block [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+}
+puts "eco: [llength $blockages] Metal1 wires block sites during legalization"
+
 foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 detailed_placement
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+global_connect
 check_placement -verbose
 
 set moved 0
