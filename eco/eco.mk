@@ -121,7 +121,7 @@ eco-flat-$(1)-$(2): $(ECO_TOP)/abstract.done
 .PHONY: eco-flat-$(1)-$(2)
 endef
 $(foreach corner,slow typ fast,$(eval $(call eco_flat_rules,platform,$(corner),)))
-$(foreach corner,slow fast,$(eval $(call eco_flat_rules,kit,$(corner),FLAT_CELL_LIB_DIR=$(KIT_CELL_LIB_DIR))))
+$(foreach corner,slow fast,$(eval $(call eco_flat_rules,kit,$(corner),FLAT_CELL_LIB_DIR=$$(KIT_CELL_LIB_DIR))))
 
 eco-flat-timing: eco-flat-platform-slow eco-flat-platform-typ eco-flat-platform-fast eco-flat-kit-slow eco-flat-kit-fast
 .PHONY: eco-flat-timing
