@@ -180,3 +180,11 @@ carrier-bench-bad:
 	grep -q 'BENCH FAIL' $(CARRIER_BAD)/bench.log && ! grep -q 'BENCH PASS' $(CARRIER_BAD)/bench.log \
 	    || { echo "carrier bench bad case: not refused"; exit 1; }
 	echo "carrier bench bad case: fails, as it must"
+
+# One bench run in the simulator: folder $(1), files $(2) (with -I options), top $(3), plusargs $(4),
+# log $(1)/$(5).log. Its verdict is the caller's to read.
+define bench_run
+	@mkdir -p $(1)
+	printf '%s\n' $(2) $(SIM_CELLS) > $(1)/$(5).f
+	$(POPPY) sim -f $(1)/$(5).f --top $(3) --seed $(VERIFY_SEED) $(4) > $(1)/$(5).log 2>&1 || true
+endef
