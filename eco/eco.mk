@@ -163,3 +163,24 @@ eco-views-bad:
 	else echo "eco-views-bad: the bad case was not refused (exit $$status)"; exit 1; fi
 
 .PHONY: eco-handoff eco-views eco-views-bad
+
+# The bad cases of the dac_controls run: SWAP_IQ applied ahead of INVERT_Q, and the port controls
+# taken straight from CTRL, a sample ahead of SHIFT. Each must fail.
+ECO_BENCH_BAD := $(ECO)/bench_bad
+eco_bench_field = $(shell $(PYTHON) -c 'import json, sys; value = json.load(open(sys.argv[1]))["bench"][sys.argv[2]]; print(value if isinstance(value, str) else " ".join(value))' designs/darwen_bem_eco.json $(1))
+
+define eco_bench_bad
+	@mkdir -p $(ECO_BENCH_BAD)/$(1)
+	sed -f tests/cases/$(1).sed $(ECO_SRC)/rtl/bem_combiner.sv > $(ECO_BENCH_BAD)/$(1)/bem_combiner.sv
+	cmp -s $(ECO_SRC)/rtl/bem_combiner.sv $(ECO_BENCH_BAD)/$(1)/bem_combiner.sv && { echo "$(1): the fault did not apply"; exit 1; } || true
+	$(call bench_run,$(ECO_BENCH_BAD)/$(1),$(patsubst $(ECO_SRC)/rtl/bem_combiner.sv,$(ECO_BENCH_BAD)/$(1)/bem_combiner.sv,$(call eco_files,darwen_bem)) $(call eco_bench_field,files) $(addprefix -I ,$(call eco_bench_field,inc)),$(call eco_bench_field,top),+test=dac_controls +period_ns=7.843,bench)
+	grep -E 'BENCH (PASS|FAIL)' $(ECO_BENCH_BAD)/$(1)/bench.log | cut -c1-240 || tail -5 $(ECO_BENCH_BAD)/$(1)/bench.log
+	grep -q 'BENCH FAIL' $(ECO_BENCH_BAD)/$(1)/bench.log && ! grep -q 'BENCH PASS' $(ECO_BENCH_BAD)/$(1)/bench.log \
+	    || { echo "$(1): not refused"; exit 1; }
+	echo "$(1): fails, as it must"
+
+endef
+
+eco-bench-bad: $(ECO_SRC)/applied.txt
+	$(foreach case,dac_controls_swap_first dac_controls_no_stage,$(call eco_bench_bad,$(case)))
+.PHONY: eco-bench-bad
