@@ -47,9 +47,9 @@ diff -ru da/doc/specification.rst db/doc/specification.rst
 +A ``CTRL`` write changes ``SHIFT``, ``SWAP_IQ`` and ``INVERT_Q`` together at one
 +sample. If ``bem_regs`` performs the write in sample cycle t (its strobe from the
 +bridge), the register holds the new value from cycle t+1, the saturated sums are
-+formed with the new ``SHIFT`` at the edge that ends cycle t+1, and the port
-+register takes the new ``SWAP_IQ`` and ``INVERT_Q`` at the edge that ends cycle
-+t+2. The samples on ``dac_i`` and ``dac_q`` up to cycle t+2 carry the old
++formed with the new ``SHIFT`` at the edge that ends cycle t+1, and the DAC port
++register applies the new ``SWAP_IQ`` and ``INVERT_Q`` to the sample that it takes
++at the edge that ends cycle t+2. The samples on ``dac_i`` and ``dac_q`` up to cycle t+2 carry the old
 +setting and those from cycle t+3 on carry the new one, each sample wholly the
 +old or wholly the new. The controls are held in a register of the port's
 +free-running branch, one cycle behind ``CTRL``, so that a change while the

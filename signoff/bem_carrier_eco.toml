@@ -13,3 +13,15 @@ gds = "build/bem_carrier/final.gds"
 top = "carrier_tb"
 files = ["build/eco/src/model/bem_model_pkg.sv", "build/eco/src/tests/carrier_tb.sv"]
 plusargs = ["+test=traffic +seed=1", "+test=traffic +seed=2", "+test=lane_range"]
+
+# The lanes' clock-gate assertions of release 1.1, each against the fault it is there for. The
+# mutant runs read a netlist without the RTL's assertions, so they are shown here.
+[[fault]]
+patch = "tests/cases/fault_lane_gate_held_open.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_lane_wake_reset_term.patch"
+build = "make eco-src"
+fails = "bench"

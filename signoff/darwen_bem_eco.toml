@@ -46,3 +46,15 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 500
+
+# The clock-gate assertions of release 1.1 against the fault each is there for. The mutant runs
+# read a netlist without the RTL's assertions, so they are shown here.
+[[fault]]
+patch = "tests/cases/fault_scheduler_gate_reset_term.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_lane_gate_held_open.patch"
+build = "make eco-src"
+fails = "bench"
