@@ -8,6 +8,89 @@ team that places it. The function is in the *Darwen-BEM specification* and the
 ports and registers in the *Darwen-BEM interface*. Figures name the run that gave
 them, and the README says which runs are signed off.
 
+Release 1.1
+-----------
+
+Release 1.1 adds two controls at the DAC port, for tester boards whose I and Q
+are wired crossed or whose upconverter inverts the spectrum. It was made as an
+ECO on release 1.0's routed top: the partition and all its views are release
+1.0's, the top's outline, pins and LEF are unchanged, and no released cell of the
+top moved. With both new bits at zero, their reset value, the port carries
+release 1.0's stream.
+
+.. list-table:: New bits of ``CTRL`` (0x000)
+   :header-rows: 1
+
+   * - bit
+     - name
+     - reset
+     - effect at the DAC port
+   * - 8
+     - ``SWAP_IQ``
+     - 0
+     - ``dac_i`` carries Q and ``dac_q`` carries I
+   * - 9
+     - ``INVERT_Q``
+     - 0
+     - Q is negated, -32768 giving +32767, before the exchange
+
+A ``CTRL`` write changes ``SHIFT``, ``SWAP_IQ`` and ``INVERT_Q`` together, from
+the third sample after the cycle in which the register block performs it, and
+every sample carries wholly the old or wholly the new setting. ``rst_sample_n``
+clears both bits, and ``rst_fabric_n`` alone leaves them. ``dac_valid``, the
+start latency of 24 cycles, the fetch latency of 3 cycles and the stream of one
+sample per cycle are unchanged. The specification and interface description of
+release 1.1 are release 1.0's with ``eco/doc.patch`` applied, which ``make
+eco-src`` does into ``build/eco/src``.
+
+.. list-table:: Views of release 1.1 against release 1.0 (eco-1)
+   :header-rows: 1
+
+   * - view
+     - release 1.1
+   * - ``bem_carrier`` LEF, timing models, netlist, parasitics and constraints
+     - release 1.0's files, with equal digests
+   * - ``darwen_bem.lef``
+     - equal to release 1.0's
+   * - ``darwen_bem.func.sdc``, ``darwen_bem.shift.sdc``, ``usable.txt``
+     - equal to release 1.0's
+   * - ``darwen_bem.gds``, ``darwen_bem.v``
+     - new: 294 cells added and 31 removed
+   * - ``darwen_bem_CORNER.spef``, ``darwen_bem_CORNER.lib``
+     - new, from the ECO's database; the port budgets hold on the slow model
+   * - ``darwen_bem_CORNER_arrival.txt``
+     - ``clk_sample`` 2.240, 1.414 and 0.941 ns (release 1.0: 2.238, 1.412, 0.940)
+
+``make eco-handoff`` builds release 1.1's views into ``build/eco/handoff`` and
+compares their digests with release 1.0's manifest. The scan chain on
+``scan_in[17]`` is four flip-flops longer (1,822), since the new registers are
+scan flip-flops stitched ahead of the DAC register ``dac_i[3]``.
+
+.. list-table:: Release 1.1 figures
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - run
+   * - cells added, removed, moved
+     - 294, 31, 0
+     - eco-1
+   * - nets routed again
+     - 691 (plan 500, open)
+     - eco-1
+   * - flat setup and hold, slow corner, ns
+     - +0.410 and +0.312
+     - eco-1
+   * - flat hold, fast corner, ns
+     - +0.060 (kit revision +0.046)
+     - eco-1
+   * - flat setup, slow corner, kit revision, ns
+     - +0.069
+     - eco-1
+   * - idle to full standard-cell power
+     - 13.4%
+     - eco-1
+
 Views handed over
 -----------------
 

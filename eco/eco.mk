@@ -147,7 +147,8 @@ eco-handoff: $(ECO_TOP)/abstract.done
 
 eco-views:
 	$(PYTHON) eco/compare_views.py --reference $(HANDOFF)/MANIFEST.txt --manifest $(ECO_HANDOFF)/MANIFEST.txt \
-	    --same 'bem_carrier*' --same darwen_bem.lef --differ darwen_bem.v --differ darwen_bem.gds
+	    --same 'bem_carrier*' --same darwen_bem.lef --same 'darwen_bem.*.sdc' --same usable.txt \
+	    --differ darwen_bem.v --differ darwen_bem.gds
 
 # The bad case: a reference whose top LEF digest differs must fail.
 eco-views-bad:
