@@ -185,3 +185,11 @@ endef
 eco-bench-bad: $(ECO_SRC)/applied.txt
 	$(foreach case,dac_controls_swap_first dac_controls_no_stage,$(call eco_bench_bad,$(case)))
 .PHONY: eco-bench-bad
+
+# Release 1.1's sign-off: the ECO from release 1.0's layout, the command at both levels (the
+# partition first, since the top reads its report) and the project's own checks on the ECO.
+eco-signoff: layout eco-abstract
+	$(SIGNOFF) run signoff/bem_carrier_eco.toml -j $(or $(SIGNOFF_JOBS_bem_carrier),$(THREADS))
+	$(SIGNOFF) run signoff/darwen_bem_eco.toml -j $(or $(SIGNOFF_JOBS_darwen_bem),$(THREADS))
+	$(MAKE) eco-eq-bad eco-bench-bad eco-flat-timing eco-verify eco-handoff eco-views-bad
+.PHONY: eco-signoff

@@ -284,7 +284,24 @@ dict for {net_name pins} $leaf_loads {
   if {![llength $copies]} {
     error "eco: leaf $net_name has no copy behind a buffer"
   }
-  set target [nearest_net $copies $anchor [llength $pins]]
+  # The new loads go on the ends of a buffer tree, where they slow no other branch: on the
+  # synchronized reset's tree a load higher up cost the shift-mode reset path 45 ps.
+  set ends {}
+  foreach copy $copies {
+    set drives_buffer 0
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set drives_buffer 1
+      }
+    }
+    if {!$drives_buffer} {
+      lappend ends $copy
+    }
+  }
+  set target [nearest_net $ends $anchor [llength $pins]]
+  if {$target eq ""} {
+    set target [nearest_net $copies $anchor [llength $pins]]
+  }
   if {$target eq ""} {
     if {[llength $pins] > $max_fanout - 1} {
       error "eco: leaf $net_name takes [llength $pins] new loads"
