@@ -29,7 +29,8 @@ ALL_STAGES = $(sort $(STAGES_bem_carrier) $(STAGES_darwen_bem))
 # final layout of each level, as the sign-off configurations name it
 FINAL ?= final
 
-design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+# DESIGN_SUFFIX=_eco reads release 1.1's design files
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1)$(DESIGN_SUFFIX).json)
 
 .DEFAULT_GOAL := all
 include tools/tools.mk

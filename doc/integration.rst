@@ -59,7 +59,7 @@ eco-src`` does into ``build/eco/src``.
    * - ``darwen_bem_CORNER.spef``, ``darwen_bem_CORNER.lib``
      - new, from the ECO's database; the port budgets hold on the slow model
    * - ``darwen_bem_CORNER_arrival.txt``
-     - ``clk_sample`` 2.240, 1.414 and 0.941 ns (release 1.0: 2.238, 1.412, 0.940)
+     - ``clk_sample`` 2.241, 1.414 and 0.941 ns (release 1.0: 2.238, 1.412, 0.940)
 
 ``make eco-handoff`` builds release 1.1's views into ``build/eco/handoff`` and
 compares their digests with release 1.0's manifest. The scan chain on
@@ -362,3 +362,7 @@ What was not checked
 - The SRAMs' insides, in DRC, LVS and the antenna runs.
 - Gate-level and scan simulations are zero-delay.
 - Power is an estimate at the typical corner without glitch power.
+- In release 1.1 the bench bounds the first sample of a ``CTRL`` write inside
+  the bus transfer, but cannot see the exact cycle. The reset of the two
+  port-control registers does not show at the port.
+- Release 1.1 routed 691 nets again against the plan's 500 (eco-1).

@@ -133,7 +133,7 @@ eco-verify: $(ECO_TOP)/$(FINAL).odb
 	$(MAKE) lane-latency scan-shift-darwen_bem reset-x power-ratio VERIFY=$(ECO)/verify \
 	    VERIFY_NETLIST_darwen_bem=$(ECO_TOP)/$(FINAL).v VERIFY_SPEF_darwen_bem=$(ECO_TOP)/$(FINAL).spef \
 	    VERIFY_LOG_darwen_bem=$(ECO_TOP)/no_placement_log BENCH_DESIGN=designs/darwen_bem_eco.json \
-	    'design_files=$$(call eco_files,$$(1))'
+	    DESIGN_SUFFIX=_eco
 .PHONY: eco-verify
 
 # Hand-off views of release 1.1, and a check that the top's LEF and the partition's views

@@ -5,8 +5,7 @@ Release 1.1 adds ``CTRL.SWAP_IQ`` and ``CTRL.INVERT_Q`` at the DAC port. We made
 it on release 1.0's routed top database (``build/darwen_bem/6_route.odb``, as
 ``make`` rebuilds it) and left the partition alone. ``make eco-layout``,
 ``eco-abstract``, ``eco-eq-final``, ``eco-flat-timing``, ``eco-verify`` and
-``eco-handoff`` ran at ``THREADS=4`` on commit 25a2bb7's ECO script; later
-commits up to 195e0f4 did not change the layout's inputs.
+``eco-handoff`` ran at ``THREADS=4`` on the ECO script of commit fcb8ed6.
 
 Plan
 ----
@@ -80,6 +79,16 @@ released wires, and the router's incremental global route takes up neighbouring
 nets around 100 overfull edges. ``nets_rerouted`` therefore stays over its goal
 and is listed as open. Log lines are in ``tools/logs/eco-1.txt``.
 
+The first whole sign-off of the ECO'd top failed one path: the raw reset's
+10 ns bound in shift mode, ``rst_sample_n`` to ``u_terminal.term_done``, at
+-0.018 ns, where release 1.0 had +0.027 ns. The read-back cones of the new bits
+take the synchronized reset, and their two loads had gone on a buffer in the
+middle of its tree on that path; the router had also lengthened a net of the
+raw reset's tree by 8 fF while clearing shorts. New loads now go on the ends of
+a buffer tree, where they slow no other branch. On the router's own extraction,
+which reads this path about 45 ps slower than sign-off, the path went from
+-0.065 ns to -0.032 ns, against -0.017 ns for release 1.0.
+
 .. list-table:: Figures of the frozen check (sign-off, ``--only frozen,goals``)
    :header-rows: 1
 
@@ -119,27 +128,27 @@ top's LEF from the ECO's database is byte for byte release 1.0's.
    * - slow, platform copy
      - +0.410
      - +0.312
-     - 0.275
+     - 0.277
    * - typical, platform copy
      - +2.255
      - +0.172
-     - 0.158
+     - 0.160
    * - fast, platform copy
      - +2.802
      - +0.060
      - 0.104
    * - slow, kit revision
      - +0.069
-     - +0.261
-     - 0.270
+     - +0.260
+     - 0.272
    * - fast, kit revision
      - +2.777
      - +0.046
-     - 0.102
+     - 0.103
 
 Release 1.0 read +0.410 and +0.315 at slow and +0.060 hold at fast
 (flat-timing-4), so the ECO took 3 ps of hold margin at slow and nothing at the
-bounding corners. Insertion delay is 2.159 to 2.434 ns at slow.
+bounding corners. Insertion delay is 2.159 to 2.436 ns at slow.
 
 ``make eco-verify`` passed: the lane latency of 3 cycles, a shift through all 20
 chains of both netlists (chain 17 now 1,822 flip-flops), reset from X (621
@@ -148,7 +157,9 @@ checks) and idle over full standard-cell power of 13.4% (limit 15%).
 ``make eco-handoff`` built release 1.1's views and compared them with release
 1.0's manifest: all ten partition views and the top's LEF and SDC files have
 release 1.0's digests, and the top's netlist and GDS differ. Its bad case, a
-reference manifest with another LEF digest, fails as it must.
+reference manifest with another LEF digest, fails as it must. On the top's slow
+model every port budget holds; the correction input is the worst at +1.428 ns
+(release 1.0: +1.464 ns).
 
 Not checked
 -----------

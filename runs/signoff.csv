@@ -16,6 +16,23 @@ bem_carrier,setup_slack_ns,0.526383
 bem_carrier,synth_cells,33284
 bem_carrier,timed_endpoints,18132
 bem_carrier,wire_length_um,1.47222e+06
+bem_carrier_eco,bench_concurrent_bursts_peak,8
+bem_carrier_eco,bench_max_start_latency_cycles,24
+bem_carrier_eco,bench_min_start_latency_cycles,24
+bem_carrier_eco,bench_start_latency_cycles,24
+bem_carrier_eco,bench_stream_samples_per_kcycle,1000
+bem_carrier_eco,cell_area_um2,580252
+bem_carrier_eco,core_area_um2,1.39432e+06
+bem_carrier_eco,die_area_um2,1.44668e+06
+bem_carrier_eco,excepted_endpoints,0
+bem_carrier_eco,exceptions,4
+bem_carrier_eco,hold_slack_ns,0.049634
+bem_carrier_eco,period_ns,7.843
+bem_carrier_eco,power_mw,7.84178
+bem_carrier_eco,setup_slack_ns,0.526383
+bem_carrier_eco,synth_cells,33284
+bem_carrier_eco,timed_endpoints,18132
+bem_carrier_eco,wire_length_um,1.47222e+06
 darwen_bem,bench_concurrent_bursts_peak,8
 darwen_bem,bench_max_start_latency_cycles,24
 darwen_bem,bench_min_start_latency_cycles,24
@@ -35,3 +52,22 @@ darwen_bem,start_latency_spread_cycles,0
 darwen_bem,synth_cells,22822
 darwen_bem,timed_endpoints,25667
 darwen_bem,wire_length_um,2.28963e+06
+darwen_bem_eco,bench_concurrent_bursts_peak,8
+darwen_bem_eco,bench_max_start_latency_cycles,24
+darwen_bem_eco,bench_min_start_latency_cycles,24
+darwen_bem_eco,bench_start_latency_cycles,24
+darwen_bem_eco,bench_stream_samples_per_kcycle,1000
+darwen_bem_eco,cell_area_um2,565646
+darwen_bem_eco,core_area_um2,6.95987e+06
+darwen_bem_eco,die_area_um2,6.97961e+06
+darwen_bem_eco,excepted_endpoints,4548
+darwen_bem_eco,exceptions,16
+darwen_bem_eco,hold_slack_ns,0.057851
+darwen_bem_eco,max_delays_ns,17.843
+darwen_bem_eco,period_ns,7.843
+darwen_bem_eco,power_mw,50.6196
+darwen_bem_eco,setup_slack_ns,0.011269
+darwen_bem_eco,start_latency_spread_cycles,0
+darwen_bem_eco,synth_cells,22990
+darwen_bem_eco,timed_endpoints,25687
+darwen_bem_eco,wire_length_um,2.32523e+06
