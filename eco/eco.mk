@@ -193,3 +193,13 @@ eco-signoff: layout eco-abstract
 	$(SIGNOFF) run signoff/darwen_bem_eco.toml -j $(or $(SIGNOFF_JOBS_darwen_bem),$(THREADS))
 	$(MAKE) eco-eq-bad eco-bench-bad eco-flat-timing eco-verify eco-handoff eco-views-bad
 .PHONY: eco-signoff
+
+# Picture of the ECO's region for the README: the new cells outlined on the top's GDS, with the
+# routing layers left out
+eco-picture: $(ECO_TOP)/$(FINAL).odb
+	$(PYTHON) eco/new_cells.py --start $(BUILD)/darwen_bem/$(FINAL).def --final $(ECO_TOP)/$(FINAL).def \
+	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --boxes $(ECO)/new_cells.txt --window $(ECO)/window.txt
+	$(PYTHON_EXE) scripts/gds_picture.py $(ECO_TOP)/$(FINAL).gds doc/images/darwen_bem_eco.png --width 360 \
+	    --layer-properties $(LAYER_PROPERTIES) --window $$(cat $(ECO)/window.txt) --boxes $(ECO)/new_cells.txt \
+	    --hide Metal2 Metal3 Metal4 Metal5 TopMetal Via TopVia
+.PHONY: eco-picture
