@@ -72,6 +72,15 @@ scan flip-flops stitched ahead of the DAC register ``dac_i[3]``.
    * - figure
      - release 1.1
      - run
+   * - top sign-off
+     - SIGNOFF OPEN, 31 passed, open on ``nets_rerouted``
+     - signoff-8
+   * - top setup, functional and shift mode, slow, ns
+     - +0.547 and +0.011
+     - signoff-8
+   * - top hold, worst mode and corner, ns
+     - +0.058
+     - signoff-8
    * - cells added, removed, moved
      - 294, 31, 0
      - eco-1
