@@ -48,11 +48,26 @@ eco-synth: $(ECO_TOP)/synth.v
 # The new logic as a patch for the released database, and the ECO on it
 ECO_START := $(BUILD)/darwen_bem/6_route.odb
 
-$(ECO)/stamps/patch: FORCE $(ECO_TOP)/synth.v $(BUILD)/darwen_bem/synth.v | $(ECO)/stamps
-	@$(STAMP) inputs $@ $(ECO_TOP)/synth.v $(BUILD)/darwen_bem/synth.v eco/cone_patch.py $(CELL_SLOW_LIB)
+# The read-back of the new bits is a hand-written patch, ORed into the released read data:
+# the patched netlist's own read-back cones hold 101 gates, since synthesis rebuilt the whole
+# read multiplexer of both bits.
+ECO_READBACK := $(ECO)/readback
+
+$(ECO)/stamps/readback: FORCE $(BUILD)/macros/usable.txt | $(ECO)/stamps
+	$(file >$@.recipe,$(value synthesize) $(SYNTH_VERSION))
+	@$(STAMP) inputs $@ $@.recipe eco/readback_patch.sv eco/readback_patch.sdc $(SYNTH_SCRIPT) $(CELL_SLOW_LIB)
+
+$(ECO_READBACK)/synth.v: $(ECO)/stamps/readback
+	$(call synthesize,bem_readback_patch,,$(ECO_READBACK),eco/readback_patch.sv,eco/readback_patch.sdc)
+
+$(ECO)/stamps/patch: FORCE $(ECO_TOP)/synth.v $(BUILD)/darwen_bem/synth.v $(ECO_READBACK)/synth.v \
+    $(BUILD)/darwen_bem/stamps/finish.done | $(ECO)/stamps
+	@$(STAMP) inputs $@ $(ECO_TOP)/synth.v $(BUILD)/darwen_bem/synth.v $(BUILD)/darwen_bem/$(FINAL).v \
+	    $(ECO_READBACK)/synth.v eco/readback_patch.map eco/cone_patch.py $(CELL_SLOW_LIB)
 
 $(ECO_TOP)/patch.tcl: $(ECO)/stamps/patch
 	$(PYTHON) eco/cone_patch.py --patched $(ECO_TOP)/synth.v --released $(BUILD)/darwen_bem/synth.v \
+	    --layout $(BUILD)/darwen_bem/$(FINAL).v --rectify $(ECO_READBACK)/synth.v --rectify-map eco/readback_patch.map \
 	    --liberty $(CELL_SLOW_LIB) --out $@ --summary $(ECO_TOP)/patch_summary.txt
 
 $(ECO)/stamps/eco: FORCE $(ECO_TOP)/patch.tcl $(BUILD)/darwen_bem/stamps/route.done | $(ECO)/stamps

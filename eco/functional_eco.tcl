@@ -222,6 +222,18 @@ foreach entry $eco(leaves) {
         error "eco: $ref/$pin is not connected"
       }
     }
+    data {
+      set net [[[db_inst $ref] findITerm $pin] getNet]
+      if {$net eq "NULL"} {
+        error "eco: $ref/$pin is not connected"
+      }
+    }
+    net {
+      set net [$block findNet $ref]
+      if {$net eq "NULL"} {
+        error "eco: no net $ref in the released database"
+      }
+    }
     port {
       set bterm [$block findBTerm $ref]
       if {$bterm eq "NULL"} {
@@ -303,12 +315,24 @@ dict for {net_name pins} $leaf_loads {
     set target [nearest_net $copies $anchor [llength $pins]]
   }
   if {$target eq ""} {
-    if {[llength $pins] > $max_fanout - 1} {
-      error "eco: leaf $net_name takes [llength $pins] new loads"
-    }
+    # With every copy full, one load of the nearest copy moves behind the new buffer too.
+    set moved ""
     set source [nearest_net $copies $anchor]
     if {$source eq ""} {
-      error "eco: no copy of leaf $net_name can take a buffer"
+      set source [nearest_net $copies $anchor 0]
+      foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+          set moved [list [$iterm getInst] [[$iterm getMTerm] getName]]
+          break
+        }
+      }
+      if {$moved eq ""} {
+        error "eco: no copy of leaf $net_name can take a buffer"
+      }
+      lappend pins $moved
+    }
+    if {[llength $pins] > $max_fanout} {
+      error "eco: leaf $net_name takes [llength $pins] loads behind one buffer"
     }
     set buffer [new_inst sg13g2_buf_2 ${prefix}leaf_buffer_$buffers_added]
     $buffer setLocation {*}$anchor

@@ -19,13 +19,10 @@ report = "build/signoff/bem_carrier_eco/report.json"
 [frozen]
 start = "build/darwen_bem/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The four new registers are new sinks of the clock tree. The gates of the old read-back
-# cones of CTRL bits 8 and 9 (31 cells, all of them synthesis' _18287_ to _18323_) drove only
-# those two registers and were removed with their cones. netlist and logic change by design,
+# The four new registers are new sinks of the clock tree. netlist and logic change by design,
 # base_layers because cells are added, and the routing layers because touched nets are routed again.
-except = ["u_regs.ctrl_swap_iq$_SDFFE_PP0P_", "u_regs.ctrl_invert_q$_SDFFE_PP0P_", "u_combiner.port_swap_iq$_DFF_PN0_", "u_combiner.port_invert_q$_DFF_PN0_",
-          "_18287_", "_18289_", "_18291_", "_18294_", "_18295_", "_18296_", "_18298_", "_18299_", "_18300_", "_18301_", "_18302_", "_18303_", "_18304_", "_18305_", "_18306_", "_18308_", "_18309_", "_18310_", "_18311_", "_18312_", "_18313_", "_18314_", "_18315_", "_18316_", "_18317_", "_18318_", "_18319_", "_18320_", "_18321_", "_18322_", "_18323_"]
-reason = "new clock-tree sinks (the four new registers) and the removed read-back gates of CTRL bits 8 and 9; netlist, logic, base_layers and layers are not kept, since the function changes, cells are added and touched nets are routed again"
+except = ["u_regs.ctrl_swap_iq$_SDFFE_PP0P_", "u_regs.ctrl_invert_q$_SDFFE_PP0P_", "u_combiner.port_swap_iq$_DFF_PN0_", "u_combiner.port_invert_q$_DFF_PN0_"]
+reason = "new clock-tree sinks (the four new registers); netlist, logic, base_layers and layers are not kept, since the function changes, cells are added and touched nets are routed again"
 
 # targets of the ECO's plan: the patched netlist's cones (292 cells and 4 registers) with
 # room for ties and leaf buffers, the old cones of the two read-back bits, no released cell
