@@ -55,11 +55,11 @@ eco-src`` does into ``build/eco/src``.
    * - ``darwen_bem.func.sdc``, ``darwen_bem.shift.sdc``, ``usable.txt``
      - equal to release 1.0's
    * - ``darwen_bem.gds``, ``darwen_bem.v``
-     - new: 294 cells added and 31 removed
+     - new: 165 cells added, none removed
    * - ``darwen_bem_CORNER.spef``, ``darwen_bem_CORNER.lib``
      - new, from the ECO's database; the port budgets hold on the slow model
    * - ``darwen_bem_CORNER_arrival.txt``
-     - ``clk_sample`` 2.241, 1.414 and 0.941 ns (release 1.0: 2.238, 1.412, 0.940)
+     - ``clk_sample`` 2.240, 1.413 and 0.940 ns (release 1.0: 2.238, 1.412, 0.940)
 
 ``make eco-handoff`` builds release 1.1's views into ``build/eco/handoff`` and
 compares their digests with release 1.0's manifest. The scan chain on
@@ -73,22 +73,22 @@ scan flip-flops stitched ahead of the DAC register ``dac_i[3]``.
      - release 1.1
      - run
    * - top sign-off
-     - SIGNOFF OPEN, 31 passed, open on ``nets_rerouted``
+     - SIGNOFF PASS, 32 passed
      - signoff-8
    * - top setup, functional and shift mode, slow, ns
-     - +0.547 and +0.011
+     - +0.547 and +0.014
      - signoff-8
    * - top hold, worst mode and corner, ns
      - +0.058
      - signoff-8
    * - cells added, removed, moved
-     - 294, 31, 0
+     - 165, 0, 0
      - eco-1
    * - nets routed again
-     - 691 (plan 500, open)
+     - 363 (goal 500)
      - eco-1
    * - flat setup and hold, slow corner, ns
-     - +0.410 and +0.312
+     - +0.410 and +0.314
      - eco-1
    * - flat hold, fast corner, ns
      - +0.060 (kit revision +0.046)
@@ -374,4 +374,3 @@ What was not checked
 - In release 1.1 the bench bounds the first sample of a ``CTRL`` write inside
   the bus transfer, but cannot see the exact cycle. The reset of the two
   port-control registers does not show at the port.
-- Release 1.1 routed 691 nets again against the plan's 500 (eco-1).

@@ -28,8 +28,8 @@ top at ``-j 4``.
      - SIGNOFF PASS, 30 passed
      - 16 min
    * - ``darwen_bem_eco``
-     - the ECO of commit fcb8ed6
-     - SIGNOFF OPEN, 31 passed, open: goals (``nets_rerouted``)
+     - the ECO of commit ddf681c
+     - SIGNOFF PASS, 32 passed, faults 2 of 2
      - 21 min
 
 The two release 1.1 runs were made with ``--record``, so their figures are now
@@ -51,36 +51,38 @@ Release 1.1 at the top
      - +0.547 ns
    * - setup, shift mode, slow (raw reset port's 10 ns bound)
      - +0.027 ns
-     - +0.011 ns
+     - +0.014 ns
    * - hold, worst of all modes and corners
      - +0.058 ns
      - +0.058 ns
    * - power, typical
      - 50.56 mW
-     - 50.62 mW
+     - 50.61 mW
    * - static drop
      - 0.081%
      - 0.082%
    * - placed cells of the top
      - 28,493
-     - 28,756
+     - 28,658
    * - coverage, lines and branches
      - 99.0% and 97.7%
      - 99.0% and 97.8%
    * - ``cells_added``, ``cells_removed``, ``cells_moved``
      -
-     - 294, 31, 0 (goals 320, 40, 0)
+     - 165, 0, 0 (goals 320, 40, 0)
    * - ``nets_rerouted``
      -
-     - 691 (goal 500), open
+     - 363 (goal 500)
 
-The first whole run of the ECO'd top failed the shift-mode reset path at
--0.018 ns and was stopped after its LVS; runs/eco-1.rst gives the cause and the
-fix in the ECO script. The run above is on the fixed ECO.
+Two earlier whole runs of the ECO'd top, with the patched netlist's cones
+copied whole, are not the record. The first failed the shift-mode reset path at
+-0.018 ns and was stopped after its LVS. The second, on commit fcb8ed6, passed
+every check but the goal on ``nets_rerouted`` (691 against 500) and ended
+SIGNOFF OPEN with 31 passed. runs/eco-1.rst gives the causes and the changes to
+the ECO script; the run above is on the final ECO.
 
-The frozen check held ports, pins, pin order, outline, placement (the 31
-removed read-back gates excepted) and the clock tree (the four new sinks
-excepted). Equivalence proved the ECO's final netlist equal to the patched
+The frozen check held ports, pins, pin order, outline, placement and the clock
+tree (the four new sinks excepted). Equivalence proved the ECO's final netlist equal to the patched
 RTL's own netlist, and the rtl check equal to the patched RTL.
 
 Mutants and faults

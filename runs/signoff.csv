@@ -57,17 +57,17 @@ darwen_bem_eco,bench_max_start_latency_cycles,24
 darwen_bem_eco,bench_min_start_latency_cycles,24
 darwen_bem_eco,bench_start_latency_cycles,24
 darwen_bem_eco,bench_stream_samples_per_kcycle,1000
-darwen_bem_eco,cell_area_um2,565646
+darwen_bem_eco,cell_area_um2,564895
 darwen_bem_eco,core_area_um2,6.95987e+06
 darwen_bem_eco,die_area_um2,6.97961e+06
 darwen_bem_eco,excepted_endpoints,4548
 darwen_bem_eco,exceptions,16
-darwen_bem_eco,hold_slack_ns,0.057851
+darwen_bem_eco,hold_slack_ns,0.057824
 darwen_bem_eco,max_delays_ns,17.843
 darwen_bem_eco,period_ns,7.843
-darwen_bem_eco,power_mw,50.6196
-darwen_bem_eco,setup_slack_ns,0.011269
+darwen_bem_eco,power_mw,50.6135
+darwen_bem_eco,setup_slack_ns,0.014078
 darwen_bem_eco,start_latency_spread_cycles,0
 darwen_bem_eco,synth_cells,22990
 darwen_bem_eco,timed_endpoints,25687
-darwen_bem_eco,wire_length_um,2.32523e+06
+darwen_bem_eco,wire_length_um,2.31089e+06
