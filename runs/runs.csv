@@ -30,8 +30,10 @@ release-1,ebfa6e8,all,signoff,0.027,0.0,0.050,0,0,,,"clean clone: make signoff e
 ci-release-1,ebfa6e8,all,ci,,,,,,,,".ci/run on a fresh clone with an empty home: 54 passed, 0 failed, 14 min"
 signoff-8,bf96148,bem_carrier,signoff,0.526,0.0,0.050,0,0,580252,33284,"release 1.0 again after the configuration split: SIGNOFF PASS, 30 passed, record 19 of 19; 13 min at -j 8"
 signoff-8,bf96148,darwen_bem,signoff,0.027,0.0,0.058,0,0,563212,22822,"release 1.0 again after the configuration split: SIGNOFF PASS, 31 passed, record 21 of 21; 18 min at -j 4"
-eco-1,fcb8ed6,darwen_bem,eco,0.523,0.0,0.085,,0,,,"release 1.1 ECO on release 1.0's routed top: 294 cells added, 31 removed, 0 moved, 691 nets routed again (plan 500); router extraction, both corners; flat slow +0.410/+0.312, fast hold +0.060; top LEF equal to release 1.0's"
+eco-1,fcb8ed6,darwen_bem,eco,0.523,0.0,0.085,,0,,,"superseded by the ECO of ddf681c; release 1.1 ECO on release 1.0's routed top, cones copied whole: 294 cells added, 31 removed, 0 moved, 691 nets routed again (plan 500); router extraction, both corners; flat slow +0.410/+0.312, fast hold +0.060; top LEF equal to release 1.0's"
 signoff-8,195e0f4,bem_carrier_eco,signoff,0.526,0.0,0.050,0,0,580252,33284,"release 1.1 partition (release 1.0 layout, patched RTL): SIGNOFF PASS, 30 passed; faults 2 of 2; 16 min at -j 8"
-signoff-8,fcb8ed6,darwen_bem_eco,signoff,0.011,0.0,0.058,0,0,565650,22990,"release 1.1 top: SIGNOFF OPEN, 31 passed, open goals (nets_rerouted 691 against 500); func setup +0.547, shift +0.011; faults 2 of 2; 21 min at -j 4"
+signoff-8,fcb8ed6,darwen_bem_eco,signoff,0.011,0.0,0.058,0,0,565650,22990,"superseded by the run on ddf681c; release 1.1 top: SIGNOFF OPEN, 31 passed, open goals (nets_rerouted 691 against 500); func setup +0.547, shift +0.011; faults 2 of 2; 21 min at -j 4"
 eco-signoff-1,0dd3f53,all,signoff,0.011,0.0,0.050,0,0,,,"clean clone: make eco-signoff exit 0 in 43 min; bem_carrier_eco SIGNOFF PASS 31 passed; darwen_bem_eco SIGNOFF OPEN 32 passed (nets_rerouted 691 against 500); records passed; own checks passed"
 ci-eco-1,eb831b0,all,ci,,,,,,,,".ci/run on a fresh clone with an empty home: 72 passed, 0 failed, 31 min"
+eco-1,ddf681c,darwen_bem,eco,0.537,0.0,0.085,,0,,,"release 1.1 ECO, read-back as a six-gate patch: 165 cells added, 0 removed, 0 moved, 363 nets routed again (goal 500); router extraction; flat slow +0.410/+0.314, fast hold +0.060; top LEF equal to release 1.0's"
+signoff-8,ddf681c,darwen_bem_eco,signoff,0.014,0.0,0.058,0,0,564895,22990,"release 1.1 top: SIGNOFF PASS, 32 passed; func setup +0.547, shift +0.014; faults 2 of 2; 21 min at -j 4"
