@@ -37,3 +37,5 @@ eco-signoff-1,0dd3f53,all,signoff,0.011,0.0,0.050,0,0,,,"clean clone: make eco-s
 ci-eco-1,eb831b0,all,ci,,,,,,,,".ci/run on a fresh clone with an empty home: 72 passed, 0 failed, 31 min"
 eco-1,ddf681c,darwen_bem,eco,0.537,0.0,0.085,,0,,,"release 1.1 ECO, read-back as a six-gate patch: 165 cells added, 0 removed, 0 moved, 363 nets routed again (goal 500); router extraction; flat slow +0.410/+0.314, fast hold +0.060; top LEF equal to release 1.0's"
 signoff-8,ddf681c,darwen_bem_eco,signoff,0.014,0.0,0.058,0,0,564895,22990,"release 1.1 top: SIGNOFF PASS, 32 passed; func setup +0.547, shift +0.014; faults 2 of 2; 21 min at -j 4"
+eco-signoff-2,253cd6e,all,signoff,0.014,0.0,0.050,0,0,,,"clean clone: make eco-signoff exit 0 in 44 min; bem_carrier_eco SIGNOFF PASS 31 passed; darwen_bem_eco SIGNOFF PASS 33 passed (165 added, 0 removed, 0 moved, 363 nets rerouted); records passed; own checks passed"
+ci-eco-2,253cd6e,all,ci,,,,,,,,".ci/run on a fresh clone with an empty home: 72 passed, 0 failed, 32 min"
