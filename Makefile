@@ -29,13 +29,11 @@ ALL_STAGES = $(sort $(STAGES_bem_carrier) $(STAGES_darwen_bem))
 # final layout of each level, as the sign-off configurations name it
 FINAL ?= final
 
-# DESIGN_SUFFIX=_eco reads release 1.1's design files
-design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1)$(DESIGN_SUFFIX).json)
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
 .DEFAULT_GOAL := all
 include tools/tools.mk
 include tools/verify.mk
-include eco/eco.mk
 
 .PHONY: all macros synth layout check check-withdrawn check-withdrawn-bad check-eq-bad eq eq-final bench sim ci clean FORCE
 FORCE:
@@ -298,6 +296,26 @@ signoff: layout
 	$(MAKE) verify flat-timing flat-timing-kit-lib antenna-strict antenna-strict-bad handoff
 
 .PHONY: signoff
+
+# The bad cases of the dac_controls run: SWAP_IQ applied ahead of INVERT_Q, and the port controls
+# taken straight from CTRL, a sample ahead of SHIFT. Each must fail.
+BENCH_BAD := $(CHECKS)/bench_bad
+
+define bench_bad_case
+	@mkdir -p $(BENCH_BAD)/$(1)
+	sed -f tests/cases/$(1).sed rtl/bem_combiner.sv > $(BENCH_BAD)/$(1)/bem_combiner.sv
+	cmp -s rtl/bem_combiner.sv $(BENCH_BAD)/$(1)/bem_combiner.sv && { echo "$(1): the fault did not apply"; exit 1; } || true
+	$(call bench_run,$(BENCH_BAD)/$(1),$(patsubst rtl/bem_combiner.sv,$(BENCH_BAD)/$(1)/bem_combiner.sv,$(call design_files,darwen_bem)) $(call bench_field,files) $(addprefix -I ,$(call bench_field,inc)),$(call bench_field,top),+test=dac_controls +period_ns=7.843,bench)
+	grep -E 'BENCH (PASS|FAIL)' $(BENCH_BAD)/$(1)/bench.log | cut -c1-240 || tail -5 $(BENCH_BAD)/$(1)/bench.log
+	grep -q 'BENCH FAIL' $(BENCH_BAD)/$(1)/bench.log && ! grep -q 'BENCH PASS' $(BENCH_BAD)/$(1)/bench.log \
+	    || { echo "$(1): not refused"; exit 1; }
+	echo "$(1): fails, as it must"
+
+endef
+
+bench-bad:
+	$(foreach case,dac_controls_swap_first dac_controls_no_stage,$(call bench_bad_case,$(case)))
+.PHONY: bench-bad
 
 # testbench: in Verilator as sign-off runs it, or in the simulator directly
 bench:

@@ -60,7 +60,8 @@
       "+test=collisions",
       "+test=slip",
       "+test=ordering",
-      "+test=plan256"
+      "+test=plan256",
+      "+test=dac_controls"
     ]
   },
   "spec": "doc/specification.rst",

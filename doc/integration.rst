@@ -39,9 +39,8 @@ the third sample after the cycle in which the register block performs it, and
 every sample carries wholly the old or wholly the new setting. ``rst_sample_n``
 clears both bits, and ``rst_fabric_n`` alone leaves them. ``dac_valid``, the
 start latency of 24 cycles, the fetch latency of 3 cycles and the stream of one
-sample per cycle are unchanged. The specification and interface description of
-release 1.1 are release 1.0's with ``eco/doc.patch`` applied, which ``make
-eco-src`` does into ``build/eco/src``.
+sample per cycle are unchanged. The specification and interface description in
+``doc/`` now include these bits.
 
 .. list-table:: Views of release 1.1 against release 1.0 (eco-1)
    :header-rows: 1
@@ -61,8 +60,8 @@ eco-src`` does into ``build/eco/src``.
    * - ``darwen_bem_CORNER_arrival.txt``
      - ``clk_sample`` 2.240, 1.413 and 0.940 ns (release 1.0: 2.238, 1.412, 0.940)
 
-``make eco-handoff`` builds release 1.1's views into ``build/eco/handoff`` and
-compares their digests with release 1.0's manifest. The scan chain on
+Release 1.1's views are built by ``make eco-handoff`` on a checkout of commit
+253cd6e, which compares their digests with release 1.0's manifest. The scan chain on
 ``scan_in[17]`` is four flip-flops longer (1,822), since the new registers are
 scan flip-flops stitched ahead of the DAC register ``dac_i[3]``.
 

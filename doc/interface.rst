@@ -237,7 +237,10 @@ Registers
      - ``CTRL``
      - RW
      - 0
-     - 0 ``RUN`` (walk enable); 5:4 ``SHIFT``, combiner shift
+     - 0 ``RUN`` (walk enable); 5:4 ``SHIFT``, combiner shift; 8 ``SWAP_IQ``,
+       I and Q exchanged at the DAC port; 9 ``INVERT_Q``, Q negated at the DAC
+       port, ahead of the exchange (both release 1.1; reserved and read as zero
+       in release 1.0)
    * - 0x004
      - ``STATUS``
      - RO

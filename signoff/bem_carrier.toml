@@ -11,3 +11,13 @@ gds = "build/bem_carrier/final.gds"
 top = "carrier_tb"
 files = ["model/bem_model_pkg.sv", "tests/carrier_tb.sv"]
 plusargs = ["+test=traffic +seed=1", "+test=traffic +seed=2", "+test=lane_range"]
+
+# The lanes' clock-gate assertions, each against the fault it is there for. The mutant runs read
+# a netlist without the RTL's assertions, so they are shown here.
+[[fault]]
+patch = "tests/cases/fault_lane_gate_held_open.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_lane_wake_reset_term.patch"
+fails = "bench"

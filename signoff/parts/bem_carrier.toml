@@ -1,4 +1,4 @@
-# bem_carrier: the parts of the configuration that release 1.0 and release 1.1 share
+# bem_carrier: modes, ports, macros and scan insertion
 
 [[mode]]
 name = "func"

@@ -1,4 +1,4 @@
-# darwen_bem: the parts of the configuration that release 1.0 and release 1.1 share
+# darwen_bem: modes, port budgets, macros, unread inputs and crossings
 
 [[mode]]
 name = "func"
