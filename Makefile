@@ -34,6 +34,7 @@ design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(
 .DEFAULT_GOAL := all
 include tools/tools.mk
 include tools/verify.mk
+include tools/lockstep.mk
 
 .PHONY: all macros synth layout check check-withdrawn check-withdrawn-bad check-eq-bad eq eq-final bench sim ci clean FORCE
 FORCE:
@@ -110,7 +111,8 @@ check-eq-bad: $(BUILD)/macros/usable.txt
 # the partitions through them.
 flow_shared = $(filter-out $(foreach stage,$(ALL_STAGES),flow/$(stage).tcl flow/$(1)/$(stage).tcl), \
     $(wildcard flow/*.tcl flow/*.py flow/$(1)/*))
-BLOCK_INPUTS_darwen_bem = --glob '$(BUILD)/bem_carrier/bem_carrier.lef' --glob '$(BUILD)/bem_carrier/bem_carrier_*.lib'
+BLOCK_INPUTS_darwen_bem = --glob '$(BUILD)/bem_carrier/bem_carrier.lef' --glob '$(BUILD)/bem_carrier/bem_carrier_*.lib' \
+    signoff/frozen/darwen_bem_1.1.def
 TOP_AFTER_CARRIER ?= 1
 FIRST_NEEDS_darwen_bem = $(if $(filter 1,$(TOP_AFTER_CARRIER)),$(BUILD)/bem_carrier/stamps/$(lastword $(STAGES_bem_carrier)).done)
 
@@ -214,7 +216,7 @@ KIT_CELL_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 
 flat-timing-corner: $(BUILD)/darwen_bem/stamps/abstract.done
 	$(call layout_check,darwen_bem,scripts/flat_timing.tcl,$(BUILD)/darwen_bem/$(FINAL).odb,$(FLAT)/$(FLAT_CORNER)/flat_timing.log,,FLAT_CORNER=$(FLAT_CORNER) FLAT_REPORT_DIR=$(FLAT)/$(FLAT_CORNER) $(FLAT_ENV))
-	grep -E '^(corner|worst|clk_|boundary)' $(FLAT)/$(FLAT_CORNER)/flat_timing.log
+	grep -E '^(corner|worst|clk_|boundary|reset)' $(FLAT)/$(FLAT_CORNER)/flat_timing.log
 
 flat-timing: $(BUILD)/darwen_bem/stamps/abstract.done
 	status=0; for corner in $(FLAT_CORNERS); do \
@@ -222,6 +224,10 @@ flat-timing: $(BUILD)/darwen_bem/stamps/abstract.done
 	    $(MAKE) -s flat-timing-corner FLAT_CORNER=$$corner || status=1; \
 	    echo "flat timing at $$corner: $$(( $$(date +%s) - start )) s"; \
 	done; exit $$status
+
+# The same in shift mode, for the raw reset bounds of that mode among the rest
+flat-timing-shift: $(BUILD)/darwen_bem/stamps/abstract.done
+	$(MAKE) -s flat-timing FLAT=$(BUILD)/flat_timing_shift FLAT_ENV="FLAT_SDC=constraints/darwen_bem.shift.sdc $(FLAT_ENV)"
 
 # The same with the kit's own cell library, a later revision than the platform's copy that the
 # flow and sign-off read, at the corners that bound setup and hold.
@@ -235,9 +241,9 @@ flat-timing-kit-lib: $(BUILD)/darwen_bem/stamps/abstract.done
 flat-timing-bad: $(BUILD)/darwen_bem/stamps/abstract.done
 	@mkdir -p $(FLAT)/bad_case
 	status=0; $(MAKE) -s flat-timing FLAT=$(FLAT)/bad_case FLAT_CORNERS=slow \
-	    FLAT_ENV="FLAT_LATENCY_LIMIT=1.0 FLAT_SKEW_LIMIT=0.05 FLAT_LOCAL_SKEW_LIMIT=0.001" > $(FLAT)/bad_case.log 2>&1 || status=$$?; \
+	    FLAT_ENV="FLAT_LATENCY_LIMIT=1.0 FLAT_SKEW_LIMIT=0.05 FLAT_LOCAL_SKEW_LIMIT=0.001 FLAT_RESET_MARGIN=7.8" > $(FLAT)/bad_case.log 2>&1 || status=$$?; \
 	grep -E '^(FAIL|flat timing)' $(FLAT)/bad_case/slow/flat_timing.log || true; \
-	for line in 'FAIL: insertion delay' 'FAIL: skew' 'FAIL: .*local skew' 'flat timing: FAIL'; do \
+	for line in 'FAIL: insertion delay' 'FAIL: skew' 'FAIL: .*local skew' 'FAIL: reset bound from rst_sample_n' 'flat timing: FAIL'; do \
 	    grep -q -- "^$$line" $(FLAT)/bad_case/slow/flat_timing.log || { echo "flat-timing-bad: no line '$$line'"; exit 1; }; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "flat-timing-bad: the bad case fails, as it must"; \
@@ -258,7 +264,7 @@ flat-timing-bad: $(BUILD)/darwen_bem/stamps/abstract.done
 	if [ $$status -ne 0 ]; then echo "flat-timing-bad: the late partition clock fails, as it must"; \
 	else echo "flat-timing-bad: the late partition clock was not refused"; exit 1; fi
 
-.PHONY: flat-timing flat-timing-corner flat-timing-kit-lib flat-timing-bad
+.PHONY: flat-timing flat-timing-corner flat-timing-shift flat-timing-kit-lib flat-timing-bad
 
 # Sign-off: early checks of the constraints on the placed DEF, and whole runs. The DEF carries
 # the stitched scan chains, so unconstrained endpoints and exceptions are judged on them too.
@@ -293,19 +299,21 @@ SIGNOFF_JOBS_darwen_bem ?= 4
 signoff: layout
 	$(MAKE) signoff-bem_carrier
 	$(MAKE) signoff-darwen_bem
-	$(MAKE) verify flat-timing flat-timing-kit-lib antenna-strict antenna-strict-bad handoff
+	$(MAKE) verify flat-timing flat-timing-shift flat-timing-kit-lib antenna-strict antenna-strict-bad handoff \
+	    check-lef-bad check-views-bad bench-bad lockstep lockstep-bad release-tests release-tests-bad
 
 .PHONY: signoff
 
 # The bad cases of the dac_controls run: SWAP_IQ applied ahead of INVERT_Q, and the port controls
 # taken straight from CTRL, a sample ahead of SHIFT. Each must fail.
 BENCH_BAD := $(CHECKS)/bench_bad
+bench_top = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(BENCH_DESIGN))
 
 define bench_bad_case
 	@mkdir -p $(BENCH_BAD)/$(1)
 	sed -f tests/cases/$(1).sed rtl/bem_combiner.sv > $(BENCH_BAD)/$(1)/bem_combiner.sv
 	cmp -s rtl/bem_combiner.sv $(BENCH_BAD)/$(1)/bem_combiner.sv && { echo "$(1): the fault did not apply"; exit 1; } || true
-	$(call bench_run,$(BENCH_BAD)/$(1),$(patsubst rtl/bem_combiner.sv,$(BENCH_BAD)/$(1)/bem_combiner.sv,$(call design_files,darwen_bem)) $(call bench_field,files) $(addprefix -I ,$(call bench_field,inc)),$(call bench_field,top),+test=dac_controls +period_ns=7.843,bench)
+	$(call bench_run,$(BENCH_BAD)/$(1),$(patsubst rtl/bem_combiner.sv,$(BENCH_BAD)/$(1)/bem_combiner.sv,$(call design_files,darwen_bem)) $(call bench_field,files) $(addprefix -I ,$(call bench_field,inc)),$(bench_top),+test=dac_controls +period_ns=7.843,bench)
 	grep -E 'BENCH (PASS|FAIL)' $(BENCH_BAD)/$(1)/bench.log | cut -c1-240 || tail -5 $(BENCH_BAD)/$(1)/bench.log
 	grep -q 'BENCH FAIL' $(BENCH_BAD)/$(1)/bench.log && ! grep -q 'BENCH PASS' $(BENCH_BAD)/$(1)/bench.log \
 	    || { echo "$(1): not refused"; exit 1; }
@@ -360,7 +368,7 @@ handoff: layout
 	cp $(BUILD)/macros/usable.txt $(HANDOFF)/
 	$(MAKE) -s $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level).$(mode).sdc))
 	$(MAKE) -s handoff-arrival
-	$(MAKE) -s check-abstract model-timing
+	$(MAKE) -s check-abstract model-timing check-lef check-views
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --levels $(LEVELS) --corners $(HANDOFF_CORNERS) \
 	    --note "parasitics: the kit's extraction rules ($(notdir $(RCX_RULES))) give one corner; each level's SPEF is that extraction with the capacitance unit at 1.12 pF for slow (maximum RC), 1 pF for typ and 0.88 pF for fast (minimum RC), resistance nominal, as sign-off scales the same rules" \
 	    --note "timing models: one session a corner, from the routed database with its own extraction; the top's reads the partition's model of the same corner" \
@@ -407,6 +415,90 @@ check-abstract:
 	    --macro darwen_bem --keepout-layer TopMetal2
 	$(PYTHON) scripts/check_abstract.py --lef $(HANDOFF)/bem_carrier.lef --def $(LEVEL_DIR_bem_carrier)/$(FINAL).def \
 	    --macro bem_carrier
+
+# Frozen views of release 1.2: the top's outline and pins of release 1.1, its LEF pins of
+# release 1.0 and the partition's hand-off views of release 1.0, each against a committed
+# reference in signoff/frozen.
+FROZEN := signoff/frozen
+FROZEN_START := $(FROZEN)/darwen_bem_1.1.def
+LEF_PINS_REFERENCE := $(FROZEN)/darwen_bem_1.0_lef_pins.txt
+VIEWS_REFERENCE := $(FROZEN)/bem_carrier_1.0_views.txt
+
+.PHONY: frozen-extract reference check-lef check-lef-bad check-views check-views-bad
+
+# The start of sign-off's frozen check, from release 1.1's final top DEF (FROZEN_DEF), which
+# make eco-layout wrote at commit 253cd6e.
+frozen-extract:
+	@test -n "$(FROZEN_DEF)" || { echo "frozen-extract: name release 1.1's final top DEF with FROZEN_DEF="; exit 1; }
+	$(PYTHON) scripts/frozen_extract.py --def $(FROZEN_DEF) --release "1.1 (commit 253cd6e, make eco-layout)" \
+	    --out $(FROZEN_START)
+
+# Both release 1.0 references, from its top LEF (REFERENCE_LEF) and its hand-off manifest
+# (REFERENCE_MANIFEST). The LEF must have the digest of the manifest's darwen_bem.lef row.
+reference:
+	@test -n "$(REFERENCE_LEF)" -a -n "$(REFERENCE_MANIFEST)" \
+	    || { echo "reference: name release 1.0's files with REFERENCE_LEF= and REFERENCE_MANIFEST="; exit 1; }
+	listed=$$(awk '$$1 == "darwen_bem.lef" { print $$NF }' $(REFERENCE_MANIFEST)); \
+	actual=$$(sha256sum $(REFERENCE_LEF) | cut -d' ' -f1); \
+	if [ -z "$$listed" ] || [ "$$listed" != "$$actual" ]; then \
+	    echo "reference: $(REFERENCE_LEF) ($$actual) is not the darwen_bem.lef of $(REFERENCE_MANIFEST) ($${listed:-no row})"; exit 1; \
+	fi
+	commit=$$(awk '$$1 == "commit" { print substr($$2, 1, 7) }' $(REFERENCE_MANIFEST)); \
+	$(PYTHON) scripts/check_lef_pins.py --lef $(REFERENCE_LEF) --macro darwen_bem \
+	    --release "1.0 (commit $$commit, the darwen_bem.lef row of its hand-off manifest)" --write $(LEF_PINS_REFERENCE)
+	$(PYTHON) scripts/compare_views.py --manifest $(REFERENCE_MANIFEST) --level bem_carrier --release 1.0 \
+	    --write $(VIEWS_REFERENCE)
+
+# The top's LEF abstract, after make handoff, against release 1.0's size, class and pins
+CHECK_LEF ?= $(HANDOFF)/darwen_bem.lef
+check-lef:
+	$(PYTHON) scripts/check_lef_pins.py --lef $(CHECK_LEF) --macro darwen_bem --reference $(LEF_PINS_REFERENCE)
+
+# The bad cases: a copy of the LEF with one pin shape moved, one direction turned and one pin
+# renamed, and a LEF that is missing. Each must fail.
+LEF_BAD := $(HANDOFF_CHECKS)/lef_bad
+check-lef-bad:
+	@mkdir -p $(LEF_BAD)
+	sed -f tests/cases/lef_pins_bad.sed $(CHECK_LEF) > $(LEF_BAD)/darwen_bem.lef
+	cmp -s $(CHECK_LEF) $(LEF_BAD)/darwen_bem.lef && { echo "check-lef-bad: the bad case did not apply"; exit 1; } || true
+	status=0; $(PYTHON) scripts/check_lef_pins.py --lef $(LEF_BAD)/darwen_bem.lef --macro darwen_bem \
+	    --reference $(LEF_PINS_REFERENCE) > $(LEF_BAD)/bad_case.log 2>&1 || status=$$?; \
+	cat $(LEF_BAD)/bad_case.log; \
+	for line in 'FAIL darwen_bem pin ahb_haddr\[0\]: shapes differ, was Metal2 1348.22 2671.74 1348.42 2672.46, is Metal2 1348.7 ' \
+	    'FAIL darwen_bem pin dac_valid: direction was OUTPUT, is INPUT' 'FAIL darwen_bem pin scan_out\[19\]: missing from the LEF' \
+	    'FAIL darwen_bem pin scan_out\[20\]: not in the reference' '^check_lef_pins: FAIL (4 differences)'; do \
+	    grep -q -- "$$line" $(LEF_BAD)/bad_case.log || { echo "check-lef-bad: no line '$$line'"; exit 1; }; \
+	done; \
+	if [ $$status -eq 1 ]; then echo "check-lef-bad: the bad case fails, as it must"; \
+	else echo "check-lef-bad: the bad case was not refused (exit $$status)"; exit 1; fi
+	status=0; $(PYTHON) scripts/check_lef_pins.py --lef $(LEF_BAD)/missing/darwen_bem.lef --macro darwen_bem \
+	    --reference $(LEF_PINS_REFERENCE) > $(LEF_BAD)/missing.log 2>&1 || status=$$?; \
+	cat $(LEF_BAD)/missing.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL darwen_bem LEF: .*missing/darwen_bem.lef' $(LEF_BAD)/missing.log; \
+	then echo "check-lef-bad: the missing LEF fails, as it must"; \
+	else echo "check-lef-bad: the missing LEF was not refused (exit $$status)"; exit 1; fi
+
+# The partition's ten hand-off views in a new manifest against release 1.0's digests
+VIEWS_MANIFEST ?= $(HANDOFF)/MANIFEST.txt
+check-views:
+	$(PYTHON) scripts/compare_views.py --reference $(VIEWS_REFERENCE) --manifest $(VIEWS_MANIFEST) --exact 'bem_carrier*'
+
+# The bad case: a copy of the manifest with the netlist's digest changed and one parasitics
+# row renamed, so that one view differs, one is missing and one is added. It must fail.
+VIEWS_BAD := $(HANDOFF_CHECKS)/views_bad
+check-views-bad:
+	@mkdir -p $(VIEWS_BAD)
+	sed -f tests/cases/views_digest_changed.sed $(VIEWS_MANIFEST) > $(VIEWS_BAD)/MANIFEST.txt
+	cmp -s $(VIEWS_MANIFEST) $(VIEWS_BAD)/MANIFEST.txt && { echo "check-views-bad: the bad case did not apply"; exit 1; } || true
+	status=0; $(PYTHON) scripts/compare_views.py --reference $(VIEWS_REFERENCE) --manifest $(VIEWS_BAD)/MANIFEST.txt \
+	    --exact 'bem_carrier*' > $(VIEWS_BAD)/bad_case.log 2>&1 || status=$$?; \
+	cat $(VIEWS_BAD)/bad_case.log; \
+	for line in '^FAIL bem_carrier.v: differs from the reference' '^FAIL bem_carrier_typ.spef: missing from' \
+	    '^FAIL bem_carrier_nom.spef: not in the reference' '^compare_views: FAIL'; do \
+	    grep -q -- "$$line" $(VIEWS_BAD)/bad_case.log || { echo "check-views-bad: no line '$$line'"; exit 1; }; \
+	done; \
+	if [ $$status -eq 1 ]; then echo "check-views-bad: the bad case fails, as it must"; \
+	else echo "check-views-bad: the bad case was not refused (exit $$status)"; exit 1; fi
 
 # The bad case: an abstract that lacks a pin and leaves a keep-out past the outline uncovered.
 check-abstract-bad:

@@ -12,7 +12,9 @@ if {[llength $::flow(scan_chains)]} {
 
 # port buffers and timing-driven placement
 buffer_ports -inputs -outputs
+hook place_before_timing
 global_placement -timing_driven -skip_initial_place -density $::flow(place_density)
+hook place_planned
 
 # electrical repair, the scan enable's buffer tree among it
 estimate_parasitics -placement

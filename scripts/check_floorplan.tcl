@@ -342,14 +342,33 @@ foreach chain $::flow(scan_chains) {
   incr chained $length
   result chain_$out_port $ok "$length flops from $end, clocks [dict keys $clocks]"
 }
+# Spare flops, whose clock is tied to a constant, stand outside the chains.
+proc tied_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $scan_cells} {
-    incr flops
+    if {[tied_clock $inst]} {
+      incr spare_flops
+    } else {
+      incr flops
+    }
   }
 }
 result scan_chains [expr {$good_chains == [dict get $target scan_chains] && $chained == $flops && $flops > 0}] \
-  "$good_chains sound chains of [dict get $target scan_chains], holding $chained of $flops scan flops"
+  "$good_chains sound chains of [dict get $target scan_chains], holding $chained of $flops scan flops; $spare_flops spare flops with a tied clock outside them"
 
 puts "check_floorplan: $passed passed, $failed failed"
 if {$failed} {

@@ -163,6 +163,24 @@ foreach name $clocks {
   puts [format "%s setup slack %8.3f ns, hold slack %8.3f ns" $name {*}$slack]
 }
 
+# Raw reset bounds: the worst path from each reset port, against the margin that the reset
+# tree is planned for. The bounds are the constraints' set_max_delay from the ports.
+set reset_ports [setting FLAT_RESET_PORTS {rst_sample_n rst_fabric_n}]
+set reset_margin [setting FLAT_RESET_MARGIN 2.0]
+foreach port $reset_ports {
+  set path_end [worst_path max -from [get_ports $port]]
+  if {$path_end eq ""} {
+    puts "FAIL: no path from $port"
+    exit 1
+  }
+  set slack [get_property $path_end slack]
+  puts [format "reset %s slack %8.3f ns to %s (margin %.1f)" $port $slack \
+          [get_full_name [get_property $path_end endpoint]] $reset_margin]
+  if {$slack < $reset_margin} {
+    fail [format "reset bound from %s, slack %.3f ns under the margin of %.1f" $port $slack $reset_margin]
+  }
+}
+
 # Paths across the partitions' edges, each with the net where it crosses. The top's sign-off
 # times these against the partition's timing view, so these figures are the ones to compare.
 proc crossing_net {path_end copies direction} {

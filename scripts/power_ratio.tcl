@@ -16,13 +16,19 @@ proc mw {watts} {
 }
 
 set out_dir [setting OUT_DIR]
-set limit [setting RATIO_LIMIT 0.15]
+
+# Release 1.2's bars, tighter than the specification's 15%: the whole design's idle over full,
+# its full-load power (release 1.1's 189.55 mW), and the top's own idle power.
+set limit [setting RATIO_LIMIT 0.10]
+set full_limit_mw [setting FULL_LIMIT_MW 189.55]
+set level_idle_limits [setting LEVEL_IDLE_LIMITS {darwen_bem 7.0}]
 
 # Whole design: the sum of every level's results, judged against the limit. A level
 # appears once in LEVEL_RESULTS, and each of its instances is a row of its file.
 if {[info exists ::env(LEVEL_RESULTS)]} {
   set totals [dict create idle 0.0 full 0.0]
   set instances 0
+  set failed 0
   foreach path $::env(LEVEL_RESULTS) {
     if {![file exists $path]} {
       puts "power_ratio: FAIL, no level results in $path"
@@ -43,6 +49,15 @@ if {[info exists ::env(LEVEL_RESULTS)]} {
     }
     puts [format "power_ratio: level %-12s %d instance(s), idle %.4f mW, full %.4f mW, idle/full %.1f%%" \
             $level $rows [expr {$level_idle * 1e3}] [expr {$level_full * 1e3}] [expr {100 * $level_idle / $level_full}]]
+    if {[dict exists $level_idle_limits $level]} {
+      set level_limit [dict get $level_idle_limits $level]
+      set level_verdict [expr {$level_idle * 1e3 <= $level_limit ? "pass" : "FAIL"}]
+      puts [format "power_ratio: level %s idle %.4f mW (limit %.1f mW): %s" $level [expr {$level_idle * 1e3}] \
+              $level_limit $level_verdict]
+      if {$level_verdict ne "pass"} {
+        set failed 1
+      }
+    }
     dict set totals idle [expr {[dict get $totals idle] + $level_idle}]
     dict set totals full [expr {[dict get $totals full] + $level_full}]
     incr instances $rows
@@ -55,11 +70,12 @@ if {[info exists ::env(LEVEL_RESULTS)]} {
   }
   set ratio [expr {$idle / $full}]
   set verdict [expr {$ratio <= $limit ? "pass" : "FAIL"}]
-  puts [format "power_ratio: whole design, %d instances, idle %.4f mW, full %.4f mW" \
-          $instances [expr {$idle * 1e3}] [expr {$full * 1e3}]]
+  set full_verdict [expr {$full * 1e3 <= $full_limit_mw ? "pass" : "FAIL"}]
+  puts [format "power_ratio: whole design, %d instances, idle %.4f mW, full %.4f mW (limit %.2f mW): %s" \
+          $instances [expr {$idle * 1e3}] [expr {$full * 1e3}] $full_limit_mw $full_verdict]
   puts [format "power_ratio: whole design idle/full standard-cell power %.1f%% (limit %.0f%%): %s" \
           [expr {100 * $ratio}] [expr {100 * $limit}] $verdict]
-  if {$verdict ne "pass"} {
+  if {$verdict ne "pass" || $full_verdict ne "pass" || $failed} {
     exit 1
   }
   exit 0
@@ -183,6 +199,62 @@ proc power_of {label} {
   return $groups
 }
 
+# Power by group of cells, for the breakdown in the run records. Cells are grouped by the
+# first pattern their name matches; synthesized gates keep no name and fall into the last group.
+set power_groups {
+  {^u_gate_}                                              "clock gates"
+  {^(clkbuf|clkload|cts_)}                                "clock tree"
+  {^u_regs[.]}                                            "register block"
+  {^u_timebase[.]}                                        "time base"
+  {^u_scheduler[.]}                                       "scheduler"
+  {^u_terminal[.]}                                        "terminal unit"
+  {^u_combiner[.]}                                        "combiner"
+  {^(u_bridge|u_ahb)[.]}                                  "bus slave and bridge"
+  {^u_reset_}                                             "reset synchronizers"
+  {^(part_|wave_|lane_|g_port)}                           "partition ports"
+  {^spare_}                                               "spare cells"
+  {antenna}                                               "antenna diodes"
+  {^(rebuffer|hold|fanout|input|output|load_slew|max_cap|split|wire|rsz)} "buffers and repair"
+  {.}                                                     "other logic"
+}
+
+proc write_groups {label} {
+  global out_dir power_groups
+  set scene [sta::cmd_scene]
+  set sums [dict create]
+  set counts [dict create]
+  foreach inst [get_cells *] {
+    set name [get_full_name $inst]
+    if {[regexp {^(RM_IHPSG13|bem_carrier)} [get_property $inst ref_name]]} {
+      set group "macros and partitions"
+    } else {
+      foreach {pattern group} $power_groups {
+        if {[regexp $pattern $name]} {
+          break
+        }
+      }
+    }
+    set total [lindex [sta::instance_power $inst $scene] 3]
+    if {![string is double -strict $total]} {
+      puts "power_ratio: FAIL, no power for $name"
+      exit 1
+    }
+    if {![dict exists $sums $group]} {
+      dict set sums $group 0.0
+    }
+    dict set sums $group [expr {[dict get $sums $group] + $total}]
+    dict incr counts $group
+  }
+  set handle [open $out_dir/groups_$label.txt w]
+  puts $handle [format "%-24s %7s %10s" group cells mW]
+  foreach group [concat [dict values $power_groups] [list "macros and partitions"]] {
+    if {[dict exists $sums $group]} {
+      puts $handle [format "%-24s %7d %10.4f" $group [dict get $counts $group] [expr {[dict get $sums $group] * 1e3}]]
+    }
+  }
+  close $handle
+}
+
 # The netlist is read once, and each instance of the level gets its own activity in turn.
 set rows {}
 foreach entry $instances {
@@ -195,6 +267,9 @@ foreach entry $instances {
   foreach {label path} [list idle $idle_activity full $full_activity] {
     set counts [apply_activity $path]
     set groups [power_of ${instance}_$label]
+    if {[info exists ::env(POWER_GROUPS)] && $::env(POWER_GROUPS) eq "1"} {
+      write_groups ${instance}_$label
+    }
     set sequential [dict get $groups Sequential]
     set combinational [dict get $groups Combinational]
     set clock_tree [dict get $groups Clock]

@@ -12,6 +12,7 @@ PASS_CELLS = [
     (re.compile(r"sg13g2_inv_\w+$"), "A", "Y", True),
 ]
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
+TIE_CELL = re.compile(r"sg13g2_tie(lo|hi)$")
 
 DECLARATION = re.compile(r"^\s*(input|output|inout|wire)\s+(\[(\d+):(\d+)\]\s+)?([^;]+);", re.M)
 ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.M)
@@ -165,9 +166,17 @@ def main():
             raise SystemExit(f"FAIL {in_port} ends at {out_port}")
         chains.append((in_port, out_port, length, flops, inverted))
 
-    all_flops = sum(1 for cell, _ in netlist[4].values() if SCAN_FLOP.match(cell))
+    # Spare flops, whose clock a tie cell holds, stand outside the chains.
+    tied_nets = {connections.get(pin) for cell, connections in netlist[4].values() if TIE_CELL.match(cell)
+                 for pin in ("L_LO", "L_HI")}
+    tied_nets.discard(None)
+    spare_flops = sum(1 for cell, connections in netlist[4].values()
+                      if SCAN_FLOP.match(cell) and connections.get("CLK") in tied_nets)
+    all_flops = sum(1 for cell, _ in netlist[4].values() if SCAN_FLOP.match(cell)) - spare_flops
     if all_flops != sum(chain[3] for chain in chains):
         raise SystemExit(f"FAIL {args.netlist}: {all_flops} scan flops, {sum(chain[3] for chain in chains)} on chains")
+    if spare_flops:
+        print(f"{args.netlist}: {spare_flops} spare flops with a tied clock outside the chains")
 
     if args.log:
         logged = {}

@@ -112,9 +112,34 @@ proc floorplan_blockages {} {
   }
 }
 
+# Pins of a released outline, each at its place and size in the DEF extract.
+# The pin placer's result follows the netlist, so a new netlist would move them.
+proc place_frozen_pins {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+  set placed 0
+  foreach {match name layer x0 y0 x1 y1 x y} [regexp -all -inline -- $pattern $text] {
+    set center [list [expr {($x + ($x0 + $x1) / 2.0) / 1000.0}] [expr {($y + ($y0 + $y1) / 2.0) / 1000.0}]]
+    set size [list [expr {($x1 - $x0) / 1000.0}] [expr {($y1 - $y0) / 1000.0}]]
+    place_pin -pin_name $name -layer $layer -location $center -pin_size $size
+    incr placed
+  }
+  set signals [llength [get_ports *]]
+  if {$placed != $signals} {
+    error "$path places $placed pins, the netlist has $signals ports"
+  }
+  puts "place_frozen_pins: $placed pins from $path"
+}
+
 # Pins go to their interface's stretch of edge, and place_pins orders them
 # there. The channel holds about 90 pins a layer at one track apart.
 proc place_level_pins {} {
+  if {[info exists ::top(frozen_pins)]} {
+    place_frozen_pins $::top(frozen_pins)
+    return
+  }
   lassign [top_spine] spine_west spine_east
   lassign [top_channel] channel_bottom channel_top
   set channel_range [format "%.2f-%.2f" [expr {$channel_bottom + 1.0}] [expr {$channel_top - 1.0}]]

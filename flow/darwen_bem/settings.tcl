@@ -84,6 +84,9 @@ set ::top(pin_edges) {
 }
 set ::top(pin_hor_layers) {Metal3 Metal5}
 set ::top(pin_ver_layers) {Metal2 Metal4}
+# From release 1.2 the pins are those of release 1.1's DEF, which the chip's
+# floorplan places the block by.
+set ::top(frozen_pins) signoff/frozen/darwen_bem_1.1.def
 
 # Routing
 # The column between the terminal SRAMs carries both their data buses north
@@ -120,6 +123,36 @@ set ::flow(sync_first_stages) {*sync* u_reset_sample.stages* u_reset_fabric.stag
 
 # Placement and repair
 set ::flow(place_density) 0.72
+
+# Reset distribution
+# The sample reset's synchronizers stand where the channel from rst_sample_n meets
+# the spine, at mid-height, halfway between the terminal unit in the south and the
+# register block and bridge in the north, and beside the partitions' reset pins.
+# The fabric reset's synchronizer stands between its port and the bridge. Each tree
+# has buffers of at most eight loads, the stronger ones higher up.
+set ::top(reset_sync_places) {
+  u_reset_sample      {1480.0 1340.0}
+  u_reset_sample_sync {1480.0 1346.0}
+  u_reset_fabric      {1290.0 2420.0}
+}
+set ::top(reset_tree_cells) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Spare cells: a group at each of eight points around four units, about 1% of the
+# top's own cells
+set ::top(spare_units) {u_regs u_scheduler u_terminal u_combiner}
+set ::top(spare_grid) {
+  -120 -30  -40 -30  40 -30  120 -30
+  -120  30  -40  30  40  30  120  30
+}
+set ::top(spare_masters) {
+  sg13g2_nand2_1  {A B}
+  sg13g2_nor2_1   {A B}
+  sg13g2_inv_2    {A}
+  sg13g2_buf_4    {A}
+  sg13g2_mux2_1   {A0 A1 S}
+  sg13g2_a21oi_1  {A1 A2 B1}
+  sg13g2_sdfrbp_1 {CLK D SCD SCE RESET_B}
+}
 set ::flow(setup_margin) 0.05
 set ::flow(hold_margin) 0.1
 
