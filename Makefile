@@ -225,6 +225,21 @@ flat-timing: $(BUILD)/darwen_bem/stamps/abstract.done
 	    echo "flat timing at $$corner: $$(( $$(date +%s) - start )) s"; \
 	done; exit $$status
 
+# The planned reset trees of the top's final layout, in shift mode at the slow corner, where
+# every reset pin hangs on them; the bad case holds them to a fanout of four and must fail.
+reset-tree: $(BUILD)/darwen_bem/stamps/abstract.done
+	$(call layout_check,darwen_bem,scripts/reset_tree.tcl,$(BUILD)/darwen_bem/$(FINAL).odb,$(CHECKS)/darwen_bem/reset_tree.log,,SDC_FILE=constraints/darwen_bem.shift.sdc)
+	grep -E '^reset_tree' $(CHECKS)/darwen_bem/reset_tree.log
+
+reset-tree-bad: $(BUILD)/darwen_bem/stamps/abstract.done
+	status=0; $(MAKE) -s reset-tree CHECKS=$(CHECKS)/reset_tree_bad RESET_TREE_MAX_FANOUT=4 > /dev/null 2>&1 || status=$$?; \
+	grep -E '^(FAIL|reset_tree:)' $(CHECKS)/reset_tree_bad/darwen_bem/reset_tree.log || true; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL reset_tree .*more than 4' $(CHECKS)/reset_tree_bad/darwen_bem/reset_tree.log; \
+	then echo "reset-tree-bad: the bad case fails, as it must"; \
+	else echo "reset-tree-bad: the bad case was not refused"; exit 1; fi
+
+.PHONY: reset-tree reset-tree-bad
+
 # The same in shift mode, for the raw reset bounds of that mode among the rest
 flat-timing-shift: $(BUILD)/darwen_bem/stamps/abstract.done
 	$(MAKE) -s flat-timing FLAT=$(BUILD)/flat_timing_shift FLAT_ENV="FLAT_SDC=constraints/darwen_bem.shift.sdc $(FLAT_ENV)"
@@ -300,7 +315,8 @@ signoff: layout
 	$(MAKE) signoff-bem_carrier
 	$(MAKE) signoff-darwen_bem
 	$(MAKE) verify flat-timing flat-timing-shift flat-timing-kit-lib antenna-strict antenna-strict-bad handoff \
-	    check-lef-bad check-views-bad bench-bad lockstep lockstep-bad release-tests release-tests-bad
+	    check-lef-bad check-views-bad bench-bad lockstep lockstep-bad release-tests release-tests-bad \
+	    reset-tree reset-tree-bad
 
 .PHONY: signoff
 
@@ -351,6 +367,8 @@ LEVEL_DIR_bem_carrier ?= $(BUILD)/bem_carrier
 LEVEL_DIR_darwen_bem ?= $(BUILD)/darwen_bem
 HANDOFF_CHECKS := $(CHECKS)/handoff
 HANDOFF_CORNERS := $(CORNERS_abstract)
+# spare cells of the top: nine at each of 32 points
+SPARE_CELLS := 288
 SRAMS_USED := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
@@ -368,7 +386,9 @@ handoff: layout
 	cp $(BUILD)/macros/usable.txt $(HANDOFF)/
 	$(MAKE) -s $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level).$(mode).sdc))
 	$(MAKE) -s handoff-arrival
-	$(MAKE) -s check-abstract model-timing check-lef check-views
+	$(PYTHON) scripts/spare_cells.py --def $(LEVEL_DIR_darwen_bem)/$(FINAL).def --expect $(SPARE_CELLS) \
+	    --out $(HANDOFF)/darwen_bem_spares.txt
+	$(MAKE) -s check-abstract model-timing check-lef
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --levels $(LEVELS) --corners $(HANDOFF_CORNERS) \
 	    --note "parasitics: the kit's extraction rules ($(notdir $(RCX_RULES))) give one corner; each level's SPEF is that extraction with the capacitance unit at 1.12 pF for slow (maximum RC), 1 pF for typ and 0.88 pF for fast (minimum RC), resistance nominal, as sign-off scales the same rules" \
 	    --note "timing models: one session a corner, from the routed database with its own extraction; the top's reads the partition's model of the same corner" \
@@ -376,6 +396,7 @@ handoff: layout
 	    --note "constraints: each level's SDC of each mode as the timer holds it on the routed database, with the register that each port budget counts from named" \
 	    --out $(HANDOFF)/MANIFEST.txt
 	cat $(HANDOFF)/MANIFEST.txt
+	$(MAKE) -s check-views
 
 # Each level's constraints of each mode as the timer holds them on the routed database, with
 # the register that each port budget counts from named, so that they read without the procedure

@@ -65,6 +65,7 @@ set ::flow(tap_distance) 60
 set ::flow(place_density) 0.65
 set ::flow(setup_margin) 0.0
 set ::flow(hold_margin) 0.1
+set ::flow(hold_setup_margin) 0.0
 set ::flow(sram_hold_margin) 0.1
 set ::flow(sram_clock_pin) A_CLK
 set ::flow(cts_cluster_size) 8
@@ -279,7 +280,7 @@ proc repair_hold {} {
     }
     puts [format "hold repair: %.3f ns more at %d SRAM clock pins" $::flow(sram_hold_margin) [llength $pins]]
   }
-  repair_timing -hold -hold_margin $::flow(hold_margin)
+  repair_timing -hold -hold_margin $::flow(hold_margin) -setup_margin $::flow(hold_setup_margin)
   if {[llength $pins]} {
     unset_clock_uncertainty -hold $pins
   }

@@ -25,6 +25,7 @@ def views(levels, corners):
         (rf"{level}_{corner}\.spef", "parasitics"),
         (rf"{level}\.(?P<mode>\w+)\.sdc", "constraints, {mode} mode"),
         (r"usable\.txt", "usable SRAM macros of the kit"),
+        (rf"{level}_spares\.txt", "spare cells for metal-only changes"),
     ]
 
 

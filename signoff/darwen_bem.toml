@@ -63,10 +63,3 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/fault_strobe_gate_offset.patch"
 fails = "bench"
-
-# Directed tests of the top: start latency after a long idle and after each reset alone, and the
-# exact sample at which a CTRL write reaches the DAC port
-[[extra_bench]]
-top = "release_tb"
-files = ["model/bem_model_pkg.sv", "tests/release_tb.sv"]
-plusargs = ["+test=long_idle", "+test=after_reset", "+test=ctrl_switch"]

@@ -73,3 +73,36 @@ proc build_buffer_tree {driver_pin prefix cells {max_fanout 8} {direct {}}} {
           $prefix $sinks $level [llength $buffers] [expr {[llength $loads] + [llength $direct_names]}]]
   return $buffers
 }
+
+# Synthesis buffers a high-fanout net by fanout alone. Its buffers below the driver pin, found
+# through buffers and inverters, are taken out, so that a tree can be built by place. The
+# inverters stay, as they carry the reset's polarity; each one's output net is returned.
+proc unbuffer_cone {driver_pin} {
+  set buffers {}
+  set inverters {}
+  set frontier [list $driver_pin]
+  while {[llength $frontier]} {
+    set pin [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    set net [get_nets -of_objects [get_pins $pin]]
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set master [get_property $cell ref_name]
+      if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+        continue
+      }
+      set output [get_full_name [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend buffers [get_full_name $cell]
+      } else {
+        lappend inverters $output
+      }
+      lappend frontier $output
+    }
+  }
+  if {[llength $buffers]} {
+    remove_buffers {*}$buffers
+  }
+  puts "unbuffer_cone: $driver_pin, [llength $buffers] buffers taken out, [llength $inverters] inverters kept"
+  return $inverters
+}

@@ -38,6 +38,8 @@ proc sync_input_pins {driver_pin sync} {
 # One tree for each reset net behind a synchronizer, and one for the fabric reset port,
 # which resets the bus slave directly. The synchronized sample reset feeds the second
 # synchronizer straight from the root, so that the synchronous reset's tree starts there.
+# The synchronous reset reaches most of its loads through inverters that synthesis built,
+# so each inverter's net gets a tree of its own once synthesis's buffers are out.
 proc reset_trees {} {
   set cells $::top(reset_tree_cells)
   set port_buffer [get_full_name [get_cells -of_objects [get_pins -of_objects \
@@ -48,6 +50,11 @@ proc reset_trees {} {
   set port_net_driver $port_buffer/X
   build_buffer_tree u_reset_sample.u_bypass/X reset_sample_tree $cells 8 \
     [sync_input_pins u_reset_sample.u_bypass/X u_reset_sample_sync]
+  set index 0
+  foreach inverter [unbuffer_cone u_reset_sample_sync.u_bypass/X] {
+    build_buffer_tree $inverter reset_sample_sync_inv${index}_tree $cells 8
+    incr index
+  }
   build_buffer_tree u_reset_sample_sync.u_bypass/X reset_sample_sync_tree $cells 8
   build_buffer_tree u_reset_fabric.u_bypass/X reset_fabric_tree $cells 8
   build_buffer_tree $port_net_driver reset_fabric_port_tree $cells 8 \

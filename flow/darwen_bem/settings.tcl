@@ -153,8 +153,13 @@ set ::top(spare_masters) {
   sg13g2_a21oi_1  {A1 A2 B1}
   sg13g2_sdfrbp_1 {CLK D SCD SCE RESET_B}
 }
-set ::flow(setup_margin) 0.05
+# The flow's extraction reads the top's paths about 0.16 ns faster than flat timing with
+# the slow corner's scaled extraction, so setup repair aims that much higher, and hold
+# repair may not take setup slack below it. A hold delay on a net that also feeds a
+# setup-critical path cost 0.68 ns there without the second bound.
+set ::flow(setup_margin) 0.2
 set ::flow(hold_margin) 0.1
+set ::flow(hold_setup_margin) 0.2
 
 # Clock tree
 set ::flow(cts_cluster_size) 8
