@@ -581,6 +581,31 @@ macro's setup and hold window and never clears an address while a write enable
 stays high. While that reset is asserted every clock gate is held open, so the
 enables see the edges that clear them.
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The reset nets are buffered by plan, not by timing repair. The sample reset's
+two synchronizers stand side by side at mid-height on the east edge of the
+spine (about x = 1,480 um, y = 1,340 um), where the channel from
+``rst_sample_n`` meets the spine. That point is about 1,000 um from the terminal
+unit in the south and from the register block and bridge in the north, and next
+to the four partitions' reset pins. The fabric reset's synchronizer stands
+between ``rst_fabric_n`` and the bridge (about x = 1,290 um, y = 2,420 um).
+
+Each reset net then gets a tree of its own after the first placement. Its loads
+are cut into groups of at most eight by place, each group gets a buffer at its
+centre, and the buffers are grouped the same way until the root drives eight
+loads or fewer. Leaves are ``sg13g2_buf_4``, the next level ``sg13g2_buf_8`` and
+higher levels ``sg13g2_buf_16``. The synchronously asserted reset feeds its
+synchronizer straight from the first one's output, ahead of the tree, and its
+own loads are reached through an inverter that synthesis builds, so that
+inverter's net gets a tree as well. Later repair leaves the trees alone.
+
+The raw reset ports are bounded by 7.843 ns in ``func`` and 10 ns in ``shift``,
+where every reset pin follows its port. From release 1.2 each bound keeps at
+least 2.0 ns of slack in both modes at the slow corner, which flat timing
+checks.
+
 Clocks and power
 ----------------
 
@@ -607,7 +632,44 @@ none of these holds, the lane's gate enable is low within four cycles, and it
 stays low while none holds. The scheduler, terminal unit and combiner have gates
 of their own, each held open in every cycle of the reset that its enable names. The partition's
 port registers are on its ungated branch. Clock gates are ``sg13g2_slgcp_1`` with
-the test enable on ``scan_en``.
+the test enable on ``scan_en``, so every gate is open in ``shift`` and every
+flip-flop shifts.
+
+From release 1.2 the top gates most of what used to run on its free branch.
+Each gate's enable covers every edge at which a register behind it takes a new
+value, and an assertion in the RTL states that for each load condition.
+
+.. list-table:: Clock gates of the top from release 1.2
+   :header-rows: 1
+
+   * - gate
+     - registers behind it
+     - open while
+   * - ``g_port[k].u_gate_port``
+     - descriptor and waveform data registers toward partition k, and its read
+       data register
+     - a descriptor or a waveform access for that partition is loaded, a
+       window access waits for read data, or the sample reset is asserted
+   * - ``u_regs.u_gate_control``
+     - ``CTRL``, ``SF_LEN`` and the carrier registers
+     - a register write, or the reset
+   * - ``u_regs.u_gate_counters``
+     - the five event counters
+     - an event to count, a register write (a counter clears on its own
+       write), or the reset
+   * - ``u_regs.u_gate_access``
+     - the window request address and data, and the read data
+     - a bridge strobe, read data from a window, or the reset
+   * - ``u_timebase.u_gate_strobe``
+     - the strobe's local time stamp, the offset pipeline, ``NET_OFFSET`` and
+       the cut-off time
+     - ``ncr_sf_strobe``, each of the two cycles after it, or the reset
+
+The port registers at the die edge stay on the free branch (``ncr_time``,
+``corr_*``, the DAC registers), as do the time counters, the partitions' time
+port and valid bits, the bridge and the reset synchronizers. A gate's later
+clock would take hold margin from a port register's input, which the budgets
+count from the mean clock arrival.
 
 The sample-clock budget from ``clk_sample`` to any sink is 5.1 ns at the slow
 corner, about 2.5 ns at the top and 2.3 ns inside a partition, and the skew over
@@ -749,6 +811,20 @@ size is therefore about 179,000 placed cells at ``LANES`` = 2, and about
 fit the 7 mm2 outline at 62% utilization. The counts come from the sign-off runs
 of both levels (runs/signoff-carrier-3.rst, runs/signoff-top-2.rst) and from
 ``make lane-cost`` (runs/size-1.rst).
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the top holds 288 spare cells for later metal-only changes,
+about 1% of its own cells. A group of nine stands at each of eight points around
+the register block, the scheduler, the terminal unit and the combiner, in two
+rows of four 80 um apart, 60 um between the rows. A group is ``sg13g2_nand2_1``,
+``sg13g2_nor2_1``, ``sg13g2_inv_2``, ``sg13g2_buf_4``, ``sg13g2_mux2_1``,
+``sg13g2_a21oi_1`` and ``sg13g2_sdfrbp_1``, with an ``sg13g2_tielo`` that ties
+every input low and an ``sg13g2_tiehi`` on the flip-flop's reset. The spares are
+placed after global placement, fixed once legal, and no later stage moves or
+removes them. The spare flip-flops have their clock tied and stand outside the
+scan chains. Their area and leakage are counted in every figure.
 
 Partitions route on Metal1 to TopMetal1, with Metal5 straps across their SRAMs
 and supply pins on TopMetal1. The top adds TopMetal2 across the die. The static
