@@ -2,7 +2,9 @@ Darwen-BEM design review
 ========================
 
 The plan was reviewed twice by readers who had only the requirements and the
-plan, and who worked concrete cases through it. Each finding below was checked
+plan, and who worked concrete cases through it. Release 1.2's additions to the
+plan (the top's clock gates, the reset distribution and the spare cells) had a
+review of their own. Each finding below was checked
 against the kit's files and the plan before the plan was changed. The
 specification carries every fix. The last column names the test or run that
 covers the finding, and the status of that test is kept in the README.
@@ -180,3 +182,76 @@ Second review
        ``clk_sample`` for assertion and release.
      - bench reset run: fabric reset in mid-access, then every register read
        back
+
+Review of release 1.2
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - With ``ncr_sf_strobe`` registered at the port before it reaches the gate,
+       the offset and cut-off would load at the third edge after the strobe,
+       outside the stated window, and a superframe would walk with the old
+       offset.
+     - medium
+     - The plan states that the raw port strobe drives the enable, and gives
+       that path's budget as a clock-gating check (section Clocks and power).
+     - the gate's assertion and fault ``fault_strobe_gate_offset``; bench
+       ``test=slip``; sign-off and flat timing of the gating check (+2.24 ns)
+   * - T2
+     - Each reset tree's root net spans the spine and is driven by the
+       synchronizer's mux, which later repair may not touch, so its capacitance,
+       slew and delay were not derived.
+     - medium
+     - None to the plan: the root drives four loads (two ``sg13g2_buf_16`` and
+       the second synchronizer), the mux is sized up in placement, and the
+       deepest paths are measured.
+     - sign-off's electrical check; ``make reset-tree`` (largest delay 1.24 ns
+       from the root); flat timing of both raw bounds in both modes
+   * - T3
+     - A one-cycle sample reset: if a gate holding registers with the
+       synchronously asserted reset took the first synchronizer's reset, those
+       registers would see no edge while their reset is asserted.
+     - low
+     - The plan names each gate's reset term: the register block's gates take
+       the synchronously asserted reset, the others, whose registers have none,
+       the first.
+     - fault ``fault_control_gate_reset_term``; reset-from-X check; bench reset
+       runs
+   * - T4
+     - Partition k's read data is launched from its ungated port register and
+       taken behind ``g_port[k].u_gate_port``, a gate's delay later, which
+       costs hold across the instance port.
+     - low
+     - None: measured instead.
+     - flat timing's boundary hold at the fast corner (worst top hold +0.076
+       ns, at an AHB port); sign-off hold with the partition's models
+   * - T5
+     - The spare cells do no work, against the rule that every cell serves the
+       function.
+     - medium
+     - Kept: release 1.2 asks for them, for metal-only changes. The plan says
+       so and counts their area, leakage and list.
+     - ``make handoff`` (the list, 288 fixed cells); the power record
+   * - T6
+     - The 32 spare flip-flops contradict "full scan replaces every flip-flop",
+       and their clocks are tied.
+     - low
+     - The plan states the exception, and the scan checks count spares apart.
+     - the floorplan check and ``make scan-shift-darwen_bem``; sign-off's
+       constrained check
+   * - T7
+     - "A group of nine at each of eight points" around four units read as 72
+       cells, not 288, and did not say where the grid stands.
+     - low
+     - The plan gives eight groups for each unit and the grid's centre and
+       pitch.
+     - ``scripts/spare_cells.py --expect 288`` in ``make handoff``
+

@@ -8,6 +8,56 @@ team that places it. The function is in the *Darwen-BEM specification* and the
 ports and registers in the *Darwen-BEM interface*. Figures name the run that gave
 them, and the README says which runs are signed off.
 
+Release 1.2
+-----------
+
+Release 1.2 lays the top out again with most of its idle clock power taken
+away, a planned reset distribution and spare cells for later metal-only
+changes. Nothing changes at the ports: a lockstep simulation of release 1.1's
+RTL against release 1.2's compares every output in every cycle of every bench
+run (``make lockstep``). The outline, the pins and the pin order are release
+1.1's, taken from an extract of its final DEF, and the top's LEF keeps release
+1.0's size and pin shapes. The partition and its ten views are release 1.0's,
+with equal digests.
+
+.. list-table:: Views of release 1.2 against release 1.1
+   :header-rows: 1
+
+   * - view
+     - release 1.2
+   * - ``bem_carrier`` LEF, timing models, netlist, parasitics and constraints
+     - release 1.0's files, with equal digests (``make check-views``)
+   * - ``darwen_bem.lef``
+     - release 1.0's size, pins and pin shapes (``make check-lef``); the
+       obstructions follow the new layout
+   * - ``darwen_bem.gds``, ``darwen_bem.v``, ``darwen_bem_CORNER.spef``,
+       ``darwen_bem_CORNER.lib``, ``darwen_bem_CORNER_arrival.txt``
+     - new, from the new layout
+   * - ``darwen_bem_spares.txt``
+     - new: the spare cells with their masters and places
+
+The top now gates the port registers toward each partition, its control,
+counter and access registers, and the time base's strobe pipeline (the
+*Darwen-BEM specification*, section Clocks and power). Every gate is open in
+``shift``, so the scan chains are unchanged in length and order of use, and
+every gated register still clears in the sample reset.
+
+Spare cells. 288 cells in 32 groups of nine stand around the register block,
+the scheduler, the terminal unit and the combiner. Their names are
+``spare_UNIT_POINT_CELL``, for example ``spare_u_regs_3_mux2_1``, and each
+group has its own ``spare_UNIT_POINT_tielo`` and ``_tiehi``. All inputs are tied
+low and the flip-flop's reset high, the outputs are open, and the cells are
+fixed. The spare flip-flops are ``sg13g2_sdfrbp_1`` with their clock tied, so
+they stand outside the scan chains. A metal-only change reconnects a spare's
+inputs and outputs and leaves its place alone.
+
+Resets. The sample reset's synchronizers stand at the east edge of the spine at
+mid-height and the fabric reset's between its port and the bridge, and each
+reset net has a planned tree of buffers with at most eight loads each
+(runs/reset-tree-1.rst). Each raw reset bound keeps at least 2.0 ns of slack in
+both modes. The thinnest is the sample reset's 10 ns bound in ``shift``,
++2.08 ns in flat timing, through the bridge's own synchronizer.
+
 Release 1.1
 -----------
 

@@ -637,7 +637,15 @@ flip-flop shifts.
 
 From release 1.2 the top gates most of what used to run on its free branch.
 Each gate's enable covers every edge at which a register behind it takes a new
-value, and an assertion in the RTL states that for each load condition.
+value, and an assertion in the RTL states that for each load condition. Where
+the registers behind a gate clear on the synchronously asserted reset (the
+register block's), the gate's reset term is that reset. The port gates' data
+registers and the time base's have no synchronous reset, and their gates take
+the first synchronizer's reset. The strobe gate's enable comes straight from
+the ``ncr_sf_strobe`` port, unregistered, because the time stamp must load at
+the strobe's own edge. That path is timed as a clock-gating check against the
+gate's early clock: 3.1 ns of input budget, then about 1.2 ns of wire and an OR
+gate, which leaves 2.24 ns at the slow corner in flat timing.
 
 .. list-table:: Clock gates of the top from release 1.2
    :header-rows: 1
@@ -689,7 +697,8 @@ in 7.843 - 3.5 - 0.235 = 4.1 ns after that arrival, and ``corr_ready`` in
 Test
 ----
 
-Full scan replaces every flip-flop. Each partition has four chains and the top
+Full scan replaces every flip-flop, and every flip-flop but the spare ones is
+on a chain. Each partition has four chains and the top
 has four (three on ``clk_sample``, one on ``clk_fabric``), 20 in all, on
 ``scan_in[19:0]`` and ``scan_out[19:0]``; partition k uses bits 4k to 4k+3 and
 the top bits 16 to 19. No chain mixes clocks or levels, and no chain ends on a
@@ -816,15 +825,19 @@ Spare cells
 ~~~~~~~~~~~
 
 From release 1.2 the top holds 288 spare cells for later metal-only changes,
-about 1% of its own cells. A group of nine stands at each of eight points around
-the register block, the scheduler, the terminal unit and the combiner, in two
-rows of four 80 um apart, 60 um between the rows. A group is ``sg13g2_nand2_1``,
+about 1% of its own cells. Each of four units (the register block, the
+scheduler, the terminal unit and the combiner) gets eight groups of nine, on a
+grid of two rows of four points centred on the mean place of the unit's cells,
+80 um apart in a row and 60 um between the rows. A group is ``sg13g2_nand2_1``,
 ``sg13g2_nor2_1``, ``sg13g2_inv_2``, ``sg13g2_buf_4``, ``sg13g2_mux2_1``,
 ``sg13g2_a21oi_1`` and ``sg13g2_sdfrbp_1``, with an ``sg13g2_tielo`` that ties
 every input low and an ``sg13g2_tiehi`` on the flip-flop's reset. The spares are
 placed after global placement, fixed once legal, and no later stage moves or
-removes them. The spare flip-flops have their clock tied and stand outside the
-scan chains. Their area and leakage are counted in every figure.
+removes them. The 32 spare flip-flops have their clock tied and stand outside
+the scan chains, which hold every other flip-flop; the scan checks count a
+flip-flop whose clock a tie cell holds as a spare and report how many. Their
+area and leakage are counted in every figure. Spare cells serve no function
+until a change uses them, which is their purpose.
 
 Partitions route on Metal1 to TopMetal1, with Metal5 straps across their SRAMs
 and supply pins on TopMetal1. The top adds TopMetal2 across the die. The static
