@@ -51,6 +51,34 @@ fixed. The spare flip-flops are ``sg13g2_sdfrbp_1`` with their clock tied, so
 they stand outside the scan chains. A metal-only change reconnects a spare's
 inputs and outputs and leaves its place alone.
 
+.. list-table:: Release 1.2 figures
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - run
+   * - top setup, functional and shift mode, slow, ns
+     - +0.538 and +2.150
+     - signoff-9
+   * - top hold, worst mode and corner, ns
+     - +0.075
+     - signoff-9
+   * - top power at sign-off
+     - 43.85 mW (release 1.1: 50.61)
+     - signoff-9
+   * - idle power, top's own cells and whole design over full load
+     - 6.26 mW and 9.7% (release 1.1: 13.93 mW and 13.4%)
+     - power-3
+   * - flat setup and hold, slow corner, ns
+     - +0.410 and +0.283
+     - flat-timing-5
+   * - flat hold, fast corner, ns
+     - +0.076 (kit revision +0.054)
+     - flat-timing-5
+   * - mean clock arrival at the top's registers, slow, ns
+     - ``clk_sample`` 2.356 (release 1.1: 2.240)
+     - handoff-2
+
 Resets. The sample reset's synchronizers stand at the east edge of the spine at
 mid-height and the fabric reset's between its port and the bridge, and each
 reset net has a planned tree of buffers with at most eight loads each
@@ -186,6 +214,9 @@ level, corner, commit and digest of each file.
      - ``bem_carrier.MODE.sdc``
    * - usable macro list, from the installed kit
      - ``usable.txt``
+     -
+   * - spare cells, from release 1.2
+     - ``darwen_bem_spares.txt``
      -
 
 The kit's extraction rules have a single corner. Each SPEF is that extraction
