@@ -43,7 +43,7 @@ corner, one corner a session.
      - at most 0.2
    * - raw reset bounds, func / shift, slow
      -
-     - +4.729 / +2.082 ns
+     - +4.755 / +2.082 ns
      - at least +2.0
 
 Both slow setup figures are the partition's own Farrow path (``mu_stage[51]`` to

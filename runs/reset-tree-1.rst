@@ -40,8 +40,8 @@ synchronizer directly, and its inverter's tree adds 14 buffers. Its bad case
      -
      - signoff-8 (darwen_bem_eco)
    * - func, slow
-     - +4.729
-     - +7.104
+     - +4.755
+     - +7.107
      - flat timing, bad79bb
    * - shift, slow
      - +2.082
