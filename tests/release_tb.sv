@@ -472,10 +472,46 @@ module automatic release_tb;
 
   // long_idle: every clock gate closed before the burst is configured and again before it is walked
 
+  // enables of every clock gate, at the top and in each partition
+  function automatic string open_gates();
+    string open = "";
+    if (dut.u_gate_scheduler.enable !== 1'b0) open = {open, " scheduler"};
+    if (dut.u_gate_terminal.enable !== 1'b0) open = {open, " terminal"};
+    if (dut.u_gate_combiner.enable !== 1'b0) open = {open, " combiner"};
+    if (dut.g_port[0].u_gate_port.enable !== 1'b0) open = {open, " port0"};
+    if (dut.g_port[1].u_gate_port.enable !== 1'b0) open = {open, " port1"};
+    if (dut.g_port[2].u_gate_port.enable !== 1'b0) open = {open, " port2"};
+    if (dut.g_port[3].u_gate_port.enable !== 1'b0) open = {open, " port3"};
+    if (dut.u_regs.u_gate_control.enable !== 1'b0) open = {open, " control"};
+    if (dut.u_regs.u_gate_counters.enable !== 1'b0) open = {open, " counters"};
+    if (dut.u_regs.u_gate_access.enable !== 1'b0) open = {open, " access"};
+    if (dut.u_timebase.u_gate_strobe.enable !== 1'b0) open = {open, " strobe"};
+    if (dut.u_carrier0.u_desc_queue.u_clock_gate.enable !== 1'b0) open = {open, " queue0"};
+    if (dut.u_carrier1.u_desc_queue.u_clock_gate.enable !== 1'b0) open = {open, " queue1"};
+    if (dut.u_carrier2.u_desc_queue.u_clock_gate.enable !== 1'b0) open = {open, " queue2"};
+    if (dut.u_carrier3.u_desc_queue.u_clock_gate.enable !== 1'b0) open = {open, " queue3"};
+    if (dut.u_carrier0.g_lane[0].u_lane.u_clock_gate.enable !== 1'b0) open = {open, " lane0.0"};
+    if (dut.u_carrier0.g_lane[1].u_lane.u_clock_gate.enable !== 1'b0) open = {open, " lane0.1"};
+    if (dut.u_carrier1.g_lane[0].u_lane.u_clock_gate.enable !== 1'b0) open = {open, " lane1.0"};
+    if (dut.u_carrier1.g_lane[1].u_lane.u_clock_gate.enable !== 1'b0) open = {open, " lane1.1"};
+    if (dut.u_carrier2.g_lane[0].u_lane.u_clock_gate.enable !== 1'b0) open = {open, " lane2.0"};
+    if (dut.u_carrier2.g_lane[1].u_lane.u_clock_gate.enable !== 1'b0) open = {open, " lane2.1"};
+    if (dut.u_carrier3.g_lane[0].u_lane.u_clock_gate.enable !== 1'b0) open = {open, " lane3.0"};
+    if (dut.u_carrier3.g_lane[1].u_lane.u_clock_gate.enable !== 1'b0) open = {open, " lane3.1"};
+    return open;
+  endfunction
+
+  task automatic expect_gates_closed(string when);
+    string open = open_gates();
+    if (open != "") fail($sformatf("%s: clock gates still open:%s", when, open));
+    else $display("%s: every clock gate is closed", when);
+  endtask
+
   task automatic test_long_idle();
     int sf_len = 1024;
     int delay = 32 * 10 + 11;
     wait_cycles(IDLE_CYCLES);
+    expect_gates_closed("long_idle, after the first idle");
 
     bus_write(REG_SF_LEN, sf_len);
     bus_write('h40 + 16 * 2, 480000);
@@ -490,6 +526,7 @@ module automatic release_tb;
     wait_quiet();
 
     wait_cycles(IDLE_CYCLES);
+    expect_gates_closed("long_idle, after the second idle");
     send_strobe();
     check_start("long_idle, walked after a second idle", 0, 2, sf_len, 100, delay);
     wait_quiet();
