@@ -111,14 +111,18 @@ release-tests: $(foreach test,$(RELEASE_TESTS),$(RELEASE_TESTS_DIR)/runs/$(test)
 # Bad cases, each a fault in the combiner with the test that must fail on it. In
 # ctrl_switch_late, SHIFT, SWAP_IQ and INVERT_Q all reach the port one sample late, and every
 # sample is still wholly one setting's, so only the exact switch cycle tells. In
-# start_latency_late, every burst starts one cycle late.
+# start_latency_late, every burst starts one cycle late. In port_gate_stuck_open the port gates
+# never close, which only the idle test's look at every gate's enable tells.
 RELEASE_TESTS_BAD := $(RELEASE_TESTS_DIR)/bad
+
+# $(3) names the RTL file that the fault changes, the combiner unless given.
+release_bad_file = $(or $(1),rtl/bem_combiner.sv)
 
 define release_bad_case
 	@mkdir -p $(RELEASE_TESTS_BAD)/$(1)
-	sed -f tests/cases/$(1).sed rtl/bem_combiner.sv > $(RELEASE_TESTS_BAD)/$(1)/bem_combiner.sv
-	cmp -s rtl/bem_combiner.sv $(RELEASE_TESTS_BAD)/$(1)/bem_combiner.sv && { echo "$(1): the fault did not apply"; exit 1; } || true
-	$(call bench_run,$(RELEASE_TESTS_BAD)/$(1),$(call release_files,$(patsubst rtl/bem_combiner.sv,$(RELEASE_TESTS_BAD)/$(1)/bem_combiner.sv,$(call design_files,darwen_bem))),release_tb,+test=$(2) +period_ns=$(LOCKSTEP_PERIOD_NS),$(2))
+	sed -f tests/cases/$(1).sed $(call release_bad_file,$(3)) > $(RELEASE_TESTS_BAD)/$(1)/$(notdir $(call release_bad_file,$(3)))
+	cmp -s $(call release_bad_file,$(3)) $(RELEASE_TESTS_BAD)/$(1)/$(notdir $(call release_bad_file,$(3))) && { echo "$(1): the fault did not apply"; exit 1; } || true
+	$(call bench_run,$(RELEASE_TESTS_BAD)/$(1),$(call release_files,$(patsubst $(call release_bad_file,$(3)),$(RELEASE_TESTS_BAD)/$(1)/$(notdir $(call release_bad_file,$(3))),$(call design_files,darwen_bem))),release_tb,+test=$(2) +period_ns=$(LOCKSTEP_PERIOD_NS),$(2))
 	@grep -E '^BENCH (PASS|FAIL)' $(RELEASE_TESTS_BAD)/$(1)/$(2).log | cut -c1-240 || tail -12 $(RELEASE_TESTS_BAD)/$(1)/$(2).log
 	@grep -m3 'check failed' $(RELEASE_TESTS_BAD)/$(1)/$(2).log | cut -c1-240 || true
 	@grep -q '^BENCH FAIL' $(RELEASE_TESTS_BAD)/$(1)/$(2).log && ! grep -q '^BENCH PASS' $(RELEASE_TESTS_BAD)/$(1)/$(2).log \
@@ -131,3 +135,4 @@ release-tests-bad:
 	$(call release_bad_case,ctrl_switch_late,ctrl_switch)
 	$(call release_bad_case,start_latency_late,long_idle)
 	$(call release_bad_case,start_latency_late,after_reset)
+	$(call release_bad_case,port_gate_stuck_open,long_idle,rtl/darwen_bem.sv)
