@@ -49,3 +49,5 @@ rebuild-1,ebfa6e8,all,signoff,0.027,0.0,0.050,0,0,,,"release 1.0 rebuilt in a lo
 ci-12,96fe43c,all,ci,,,,,,,,".ci/run on a fresh clone with an empty home: 64 passed, 0 failed, 19 min, largest process 2.3 GB"
 release-2,1f3161b,all,signoff,0.538,0.0,0.050,0,0,,,"release 1.2 clean clone: make signoff exit 0 in 60 min (largest process 4.6 GB), SIGNOFF PASS at both levels (31 and 33 passed), own checks passed; signoff --release PASS at both levels (9 and 20 min)"
 ci-13,1f3161b,all,ci,,,,,,,,".ci/run on a fresh clone with an empty home: 64 passed, 0 failed, 18 min, largest process 2.3 GB"
+rebuild-1,253cd6e,all,signoff,0.014,0.0,0.050,0,0,,,"release 1.1 rebuilt in a lone clone: make eco-signoff exit 0 in 41 min after a 3 min layout, SIGNOFF PASS at both levels (lock not applicable), own checks passed"
+ci-14,b45a5a9,all,ci,,,,,,,,".ci/run on a fresh clone with an empty home: 64 passed, 0 failed, 19 min"
