@@ -243,9 +243,15 @@ Registers
        in release 1.0)
    * - 0x004
      - ``STATUS``
-     - RO
+     - RO, bit 17 write-one-to-clear
      - 0
-     - 11:0 lane active, carrier c lane l at bit 3c + l; 16 strobe seen
+     - 11:0 lane active, carrier c lane l at bit 3c + l; 16 strobe seen;
+       17 ``SAT_SEEN``, the composite stream has clipped since it was last
+       cleared (release 1.3; read as zero before). A clamped sample on
+       ``dac_i`` and ``dac_q`` in cycle d sets it from cycle d-1, and a read
+       performed in cycle d-1 or later returns it. A write with bit 17 one
+       clears it from the next cycle unless a clamp sets it in the same cycle.
+       The sample reset clears it, the fabric reset alone does not.
    * - 0x008
      - ``SF_LEN``
      - RW

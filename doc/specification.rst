@@ -19,6 +19,11 @@ Release 1.1 adds two controls at the DAC port, ``CTRL.SWAP_IQ`` and
 port carries release 1.0's stream. Nothing else changes: ``dac_valid``, the
 latencies and the stream rate are release 1.0's.
 
+Release 1.3 adds a sticky clip indicator, ``STATUS.SAT_SEEN`` (section Clip
+indicator). It is built into release 1.2's routed top as a metal-only change on
+its spare cells (section Metal-only change of release 1.3). Nothing else
+changes at the ports.
+
 Overview
 --------
 
@@ -486,6 +491,38 @@ follows the rows of the reset table below.
 ``dac_valid``, the start latency (24 cycles), the fetch latency (3 cycles) and
 the stream rate (1,000 samples per 1,000 cycles) are unchanged by either bit.
 
+Clip indicator
+~~~~~~~~~~~~~~
+
+Release 1.3 adds ``STATUS.SAT_SEEN`` (bit 17), a sticky flag that tells the DAC
+board's users that the composite stream has clipped. It is set when the
+saturation clamps the I or the Q sum of a sample, that is, when
+``(sum_i0 + sum_i1 + sum_i2 + sum_i3) >>> SHIFT`` or the same sum of Q lies
+outside -32768 to 32767. A shifted sum of exactly 32767 or -32768 does not set
+it. ``INVERT_Q`` comes after the saturation, so its negation of -32768 to +32767
+never sets it, and neither does ``SWAP_IQ``.
+
+The flag is set in the cycle before the clamped sample reaches the DAC port. If
+the saturated sum formed at the edge that ends cycle t is clamped, ``SAT_SEEN``
+is 1 from cycle t+1 and the clamped sample is on ``dac_i`` and ``dac_q`` in cycle
+t+2. In terms of the port, a clamped sample on ``dac_i`` and ``dac_q`` in cycle d
+sets the flag from cycle d-1. ``bem_regs`` reads ``STATUS`` in the cycle of its
+strobe from the bridge, so a read performed in cycle r returns the flag as it
+stands in cycle r, and the first read that returns a clip is the first one
+performed in cycle d-1 or later.
+
+A ``STATUS`` write with bit 17 one clears the flag, and a write with bit 17 zero
+leaves it. Every other ``STATUS`` bit stays read-only. A write performed in cycle
+w clears the flag from cycle w+1, unless the saturated sum formed at the edge
+that ends cycle w is clamped, in which case the flag stays set. That sample is
+on the port in cycle w+2. The sample reset clears the flag and holds it clear.
+The fabric reset alone leaves it as it is.
+
+The flag is held by a register of the port's free-running branch, so that a
+clearing write is taken while the combiner's gate is closed. Clamps can only
+happen while that gate is open, since the sums behind a closed gate have
+drained to zero, and an assertion in the RTL checks it.
+
 Latency
 -------
 
@@ -838,6 +875,115 @@ the scan chains, which hold every other flip-flop; the scan checks count a
 flip-flop whose clock a tie cell holds as a spare and report how many. Their
 area and leakage are counted in every figure. Spare cells serve no function
 until a change uses them, which is their purpose.
+
+Metal-only change of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``SAT_SEEN`` is built into release 1.2's final top database from 11 of its
+spare cells, so that only Metal1 to Metal4 and Via1 to Via3 change. No cell is
+added, removed, moved or resized, and the base layers, Via4, Metal5, TopVia1,
+TopMetal1, TopVia2 and TopMetal2 stay as they are. The logic takes nets that the
+released netlist already has. Each was found by simulating the released
+netlist's logic on random register values and comparing every net with the
+wanted function, and the equivalence check proves the result.
+
+.. list-table:: Nets of the released netlist that the change reads
+   :header-rows: 1
+
+   * - net
+     - function
+     - loads before
+   * - ``_16099_``
+     - I sum above 32767 after the shift
+     - 2
+   * - ``_16100_``
+     - I sum below -32768 after the shift
+     - 7
+   * - ``_15970_``
+     - Q sum not above 32767 after the shift
+     - 7
+   * - ``_15967_``
+     - Q sum below -32768 after the shift
+     - 7
+   * - ``_00505_``
+     - no register write (``strobe & strobe_write & is_register`` low)
+     - 3
+   * - ``_00819_``
+     - offset other than 0x004
+     - 2
+   * - ``_00823_``
+     - offset 0x004
+     - 5
+   * - ``net6554``
+     - ``strobe & is_register`` outside the synchronous reset
+     - 5
+   * - ``u_bridge.held_wdata[17]``
+     - write data bit 17
+     - 6
+   * - ``_01307_``
+     - next value of ``access_rdata[17]`` in release 1.2
+     - 1
+
+.. list-table:: Spare cells used
+   :header-rows: 1
+
+   * - spare cell
+     - function
+   * - ``spare_u_combiner_2_nor2_1``
+     - I not clamped, from ``_16099_`` and ``_16100_``
+   * - ``spare_u_combiner_6_mux2_1``
+     - Q not clamped: ``_15970_`` unless ``_15967_``, the other input left on
+       the tie cell
+   * - ``spare_u_combiner_6_nand2_1``
+     - a clamp on I or Q
+   * - ``spare_u_combiner_6_buf_4``
+     - drives the clamp 580 um north to the register block
+   * - ``spare_u_regs_5_nor2_1``
+     - a register write to offset 0x004
+   * - ``spare_u_regs_5_a21oi_1``
+     - no clearing write (with ``held_wdata[17]``; B1 stays on the tie cell)
+   * - ``spare_u_regs_6_a21oi_1``
+     - next flag, inverted: neither a clamp nor a flag kept through the cycle
+   * - ``spare_u_regs_6_inv_2``
+     - next flag
+   * - ``spare_u_regs_6_sdfrbp_1``
+     - ``SAT_SEEN``
+   * - ``spare_u_regs_1_nand2_1``
+     - no ``STATUS`` read, from ``net6554`` and ``_00823_``
+   * - ``spare_u_regs_1_mux2_1``
+     - ``access_rdata[17]``'s next value: the flag on a ``STATUS`` read,
+       ``_01307_`` otherwise
+
+The mux in front of ``access_rdata[17]`` can select the flag outright, because
+the released read multiplexer gives zero in bit 17 at offset 0x004, and its
+select carries the synchronous reset, so the read data still clears under it.
+The flag's flip-flop sits in the register block, where its reads, its clearing
+write and its scan neighbours are, and only the clamp crosses from the combiner.
+It takes its clock from ``clknet_leaf_14_clk_sample``, a leaf of the free-running
+branch with 3 sinks, and its reset from ``reset_sample_tree_0_71303``, a leaf of
+the planned sample reset tree with 7 loads, so both stay within the fanout limit
+of 8. Its scan enable comes from ``net1953`` (5 loads), and it joins the chain on
+``scan_in[16]`` between ``u_regs.sf_len[7]`` and
+``u_timebase.sf_len_less_lead[3]``, which takes that chain from 1,821 to 1,822
+flip-flops.
+
+The router moves neighbouring nets and clock trunks when it routes a change, so
+every net that the change does not touch is held. The touched nets (about 30:
+the 11 new ones, the nets above that gain or lose a pin, the clock, reset and
+scan enable leaves, the chain's link and the tie nets of the five spare groups)
+lose their wires and are routed again on Metal1 to Metal4. In a scratch session
+read from the DEF, every other net is made special with its shapes as special
+wires, the touched nets are routed there, and their wiring is spliced into the
+patched DEF. Fill and every other shape stay as they are.
+
+The goals are at most 0 cells added, removed, moved or resized, at most 100 nets
+routed again and at most 44.3 mW of sign-off power. Timing gives nothing away
+against release 1.2: each sign-off slack stays within 2% of the period (0.157 ns
+in the sample clock) of release 1.2's. The clamp's path runs from the pair
+registers through the saturation's compare and 580 um of wire to the flag. It
+is the new path with the least slack, and runs/ records it at slow and fast
+with the clearing write, the read-back and the scan path. A mask check XORs release 1.2's and release 1.3's merged GDS layer by
+layer and fails on a change outside Metal1 to Metal4 and Via1 to Via3.
 
 Partitions route on Metal1 to TopMetal1, with Metal5 straps across their SRAMs
 and supply pins on TopMetal1. The top adds TopMetal2 across the die. The static
