@@ -1,4 +1,5 @@
-// Release 1.1's top beside the design, on the project bench's stimulus, compared at every output
+// Release 1.2's top beside the design, on the project bench's stimulus, compared at every output
+// but STATUS.SAT_SEEN, which the bench compares with the model
 `timescale 1ns / 1ps
 
 module lockstep_tb;
@@ -15,7 +16,7 @@ module lockstep_tb;
 
   // The reference sees exactly the design's input pins, ahb_hready included, which the bench
   // ties to the design's own ahb_hreadyout.
-  ref11_darwen_bem reference (
+  ref12_darwen_bem reference (
     .clk_sample(bench.dut.clk_sample),
     .rst_sample_n(bench.dut.rst_sample_n),
     .clk_fabric(bench.dut.clk_fabric),
@@ -61,7 +62,7 @@ module lockstep_tb;
       mismatches++;
       if (first_mismatch < 0) first_mismatch = bench.cycle;
       if (mismatches <= SHOWN)
-        $error("lockstep: %s differs in %s cycle %0d at %0t: design %h, release 1.1 %h", port, clock, at, $time,
+        $error("lockstep: %s differs in %s cycle %0d at %0t: design %h, release 1.2 %h", port, clock, at, $time,
                observed, expected);
     end
   endfunction
@@ -77,8 +78,18 @@ module lockstep_tb;
     sample_cycles++;
   end
 
+  // STATUS read in its data phase: bit 17 is new in release 1.3. The register block decodes
+  // the offset alone inside the register window, so every alias of 0x004 counts.
+  logic status_data = 1'b0;
+
+  always @(posedge bench.clk_fabric)
+    if (bench.dut.ahb_hready)
+      status_data <= bench.dut.ahb_hsel && bench.dut.ahb_htrans[1] && !bench.dut.ahb_hwrite
+                  && bench.dut.ahb_haddr[16:14] == 3'b000 && bench.dut.ahb_haddr[7:2] == 6'd1;
+
   always @(posedge bench.clk_fabric) begin
-    compare("ahb_hrdata", "fabric", fabric_cycles, bench.dut.ahb_hrdata, ahb_hrdata);
+    compare("ahb_hrdata", "fabric", fabric_cycles, bench.dut.ahb_hrdata & ~(32'(status_data) << 17),
+            ahb_hrdata & ~(32'(status_data) << 17));
     compare("ahb_hreadyout", "fabric", fabric_cycles, bench.dut.ahb_hreadyout, ahb_hreadyout);
     compare("ahb_hresp", "fabric", fabric_cycles, bench.dut.ahb_hresp, ahb_hresp);
     compare("scan_out", "fabric", fabric_cycles, bench.dut.scan_out, scan_out);
