@@ -1,11 +1,11 @@
-# Release 1.1's top in lockstep with the RTL in rtl/, and the release tests, included by the Makefile
+# Release 1.2's top in lockstep with the RTL in rtl/, and the release tests, included by the Makefile
 
 LOCKSTEP := $(BUILD)/lockstep
-LOCKSTEP_RELEASE ?= 34855bc
-LOCKSTEP_PREFIX := ref11_
+LOCKSTEP_RELEASE ?= 1f3161b
+LOCKSTEP_PREFIX := ref12_
 LOCKSTEP_PERIOD_NS := 7.843
 
-# release 1.1's sources
+# release 1.2's sources
 
 # Every file of the release's top is taken from its commit, and every module and package that
 # those files declare gets the prefix, so that both tops and both copies of the partition
