@@ -31,10 +31,17 @@ FINAL ?= final
 
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
+# Release 1.3 is a metal-only change on release 1.2's routed top, so the top's layout is built
+# from release 1.2's RTL, taken from its commit; the partition's RTL is the same in both.
+BASE_RELEASE := 1f3161b
+BASE_SRC := $(BUILD)/base_rtl
+layout_files = $(if $(filter darwen_bem,$(1)),$(addprefix $(BASE_SRC)/,$(call design_files,$(1))),$(call design_files,$(1)))
+
 .DEFAULT_GOAL := all
 include tools/tools.mk
 include tools/verify.mk
 include tools/lockstep.mk
+include eco/eco.mk
 
 .PHONY: all macros synth layout check check-withdrawn check-withdrawn-bad check-eq-bad eq eq-final bench sim ci clean FORCE
 FORCE:
@@ -60,23 +67,24 @@ define synthesis_rules
 $(BUILD)/$(1)/stamps:
 	mkdir -p $$@
 
-$(BUILD)/$(1)/stamps/synth: FORCE $(BUILD)/macros/usable.txt | $(BUILD)/$(1)/stamps
+$(BUILD)/$(1)/stamps/synth: FORCE $(BUILD)/macros/usable.txt $(if $(filter darwen_bem,$(1)),$(BASE_SRC)/files.txt) \
+    | $(BUILD)/$(1)/stamps
 	$$(file >$$@.recipe,$$(value synthesize) $(BLACKBOXES_$(1)) $$(SYNTH_VERSION))
-	@$$(STAMP) inputs $$@ --text "files: $$(call design_files,$(1))" $$@.recipe $$(call design_files,$(1)) \
+	@$$(STAMP) inputs $$@ --text "files: $$(call layout_files,$(1))" $$@.recipe $$(call layout_files,$(1)) \
 	    $$(SYNTH_SCRIPT) constraints/$(1).func.sdc $$(BUILD)/macros/slow.txt $$(BUILD)/macros/lef.txt $$(CELL_SLOW_LIB)
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth
-	$$(call synthesize,$(1),$(BLACKBOXES_$(1)),$(BUILD)/$(1),$$(call design_files,$(1)),constraints/$(1).func.sdc)
+	$$(call synthesize,$(1),$(BLACKBOXES_$(1)),$(BUILD)/$(1),$$(call layout_files,$(1)),constraints/$(1).func.sdc)
 
 synth-$(1): $(BUILD)/$(1)/synth.v
 
 $(BUILD)/$(1)/stamps/eq: FORCE $(BUILD)/$(1)/synth.v | $(BUILD)/$(1)/stamps
 	$$(file >$$@.recipe,$$(value equivalence) $(BLACKBOXES_$(1)) $$(CLOCKS_$(1)) $$(EQUIV_VERSION))
-	@$$(STAMP) inputs $$@ $$@.recipe $$(BUILD)/$(1)/synth.v $$(call design_files,$(1)) $$(EQUIV_FILES) \
+	@$$(STAMP) inputs $$@ $$@.recipe $$(BUILD)/$(1)/synth.v $$(call layout_files,$(1)) $$(EQUIV_FILES) \
 	    $$(BUILD)/macros/slow.txt
 
 $(BUILD)/$(1)/eq.pass: $(BUILD)/$(1)/stamps/eq
-	$$(call equivalence,$(1),$(BLACKBOXES_$(1)),$(BUILD)/$(1),$$(call design_files,$(1)))
+	$$(call equivalence,$(1),$(BLACKBOXES_$(1)),$(BUILD)/$(1),$$(call layout_files,$(1)))
 	echo "equivalence of $(1): pass" > $$@
 
 eq-$(1): $(BUILD)/$(1)/eq.pass
@@ -85,11 +93,11 @@ eq-$(1): $(BUILD)/$(1)/eq.pass
 # remade here, so a level that has not been laid out fails for want of final.v.
 $(BUILD)/$(1)/stamps/eq_final: FORCE $(BUILD)/$(1)/$(FINAL).v | $(BUILD)/$(1)/stamps
 	$$(file >$$@.recipe,$$(value equivalence) $(BLACKBOXES_$(1)) $$(CLOCKS_$(1)) $$(EQUIV_VERSION))
-	@$$(STAMP) inputs $$@ $$@.recipe $$(BUILD)/$(1)/$(FINAL).v $$(call design_files,$(1)) $$(EQUIV_FILES) \
+	@$$(STAMP) inputs $$@ $$@.recipe $$(BUILD)/$(1)/$(FINAL).v $$(call layout_files,$(1)) $$(EQUIV_FILES) \
 	    $$(BUILD)/macros/slow.txt
 
 $(BUILD)/$(1)/eq_final.pass: $(BUILD)/$(1)/stamps/eq_final
-	$$(call equivalence,$(1),$(BLACKBOXES_$(1)),$(BUILD)/$(1),$$(call design_files,$(1)),0,$(BUILD)/$(1)/$(FINAL).v,eq_final)
+	$$(call equivalence,$(1),$(BLACKBOXES_$(1)),$(BUILD)/$(1),$$(call layout_files,$(1)),0,$(BUILD)/$(1)/$(FINAL).v,eq_final)
 	echo "equivalence of $(1), final netlist: pass" > $$@
 
 eq-final-$(1): $(BUILD)/$(1)/eq_final.pass
@@ -104,6 +112,20 @@ eq-final: $(foreach level,$(LEVELS),eq-final-$(level))
 
 check-eq-bad: $(BUILD)/macros/usable.txt
 	$(call equivalence_bad_case)
+
+# release 1.2's top RTL, written only where it differs from what is there
+$(BASE_SRC)/files.txt: FORCE
+	@mkdir -p $(BASE_SRC)
+	@git show $(BASE_RELEASE):designs/darwen_bem.json \
+	| $(PYTHON) -c 'import json, sys; print("\n".join(json.load(sys.stdin)["files"]))' > $@.part
+	@printf '%s\n' $(call design_files,darwen_bem) | cmp -s - $@.part \
+	    || { echo "base: release $(BASE_RELEASE) lists other top files than designs/darwen_bem.json"; exit 1; }
+	@while read -r file; do \
+	    mkdir -p $(BASE_SRC)/$$(dirname $$file); \
+	    git show $(BASE_RELEASE):$$file > $(BASE_SRC)/$$file.part || exit 1; \
+	    cmp -s $(BASE_SRC)/$$file.part $(BASE_SRC)/$$file && rm $(BASE_SRC)/$$file.part || mv $(BASE_SRC)/$$file.part $(BASE_SRC)/$$file; \
+	done < $@.part
+	@cmp -s $@.part $@ && rm $@.part || mv $@.part $@
 
 # Layout. Each stage reads its own script and hooks, the scripts and settings that no stage is
 # named after, the constraints and the record of the stage before it; the first stage reads the
@@ -143,7 +165,7 @@ layout: layout-bem_carrier layout-darwen_bem
 # withdrawn macros in the netlists and in any final layout; the bad case must fail
 check-withdrawn: check-withdrawn-bad $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
 	$(PYTHON) scripts/check_withdrawn.py --withdrawn $(BUILD)/macros/withdrawn.txt $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
-	$(if $(wildcard $(BUILD)/*/$(FINAL).gds),$(PYTHON_EXE) scripts/check_withdrawn.py --withdrawn $(BUILD)/macros/withdrawn.txt $(wildcard $(BUILD)/*/$(FINAL).gds))
+	$(if $(wildcard $(BUILD)/*/$(FINAL).gds $(TOP_DIR)/$(FINAL).gds),$(PYTHON_EXE) scripts/check_withdrawn.py --withdrawn $(BUILD)/macros/withdrawn.txt $(wildcard $(BUILD)/*/$(FINAL).gds $(TOP_DIR)/$(FINAL).gds))
 
 check-withdrawn-bad: $(BUILD)/macros/usable.txt
 	status=0; $(PYTHON) scripts/check_withdrawn.py --withdrawn $(BUILD)/macros/withdrawn.txt \
@@ -214,11 +236,11 @@ FLAT_CORNERS ?= slow typ fast
 FLAT_CORNER ?= slow
 KIT_CELL_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 
-flat-timing-corner: $(BUILD)/darwen_bem/stamps/abstract.done
-	$(call layout_check,darwen_bem,scripts/flat_timing.tcl,$(BUILD)/darwen_bem/$(FINAL).odb,$(FLAT)/$(FLAT_CORNER)/flat_timing.log,,FLAT_CORNER=$(FLAT_CORNER) FLAT_REPORT_DIR=$(FLAT)/$(FLAT_CORNER) $(FLAT_ENV))
+flat-timing-corner: $(TOP_DONE)
+	$(call layout_check,darwen_bem,scripts/flat_timing.tcl,$(TOP_DIR)/$(FINAL).odb,$(FLAT)/$(FLAT_CORNER)/flat_timing.log,,BUILD_DIR=$(TOP_DIR) FLAT_CORNER=$(FLAT_CORNER) FLAT_REPORT_DIR=$(FLAT)/$(FLAT_CORNER) FLAT_TOP_NETLIST=$(TOP_DIR)/$(FINAL).v FLAT_TOP_SPEF=$(TOP_DIR)/abstract_$(FLAT_CORNER).spef $(FLAT_ENV))
 	grep -E '^(corner|worst|clk_|boundary|reset)' $(FLAT)/$(FLAT_CORNER)/flat_timing.log
 
-flat-timing: $(BUILD)/darwen_bem/stamps/abstract.done
+flat-timing: $(TOP_DONE)
 	status=0; for corner in $(FLAT_CORNERS); do \
 	    start=$$(date +%s); \
 	    $(MAKE) -s flat-timing-corner FLAT_CORNER=$$corner || status=1; \
@@ -227,11 +249,11 @@ flat-timing: $(BUILD)/darwen_bem/stamps/abstract.done
 
 # The planned reset trees of the top's final layout, in shift mode at the slow corner, where
 # every reset pin hangs on them; the bad case holds them to a fanout of four and must fail.
-reset-tree: $(BUILD)/darwen_bem/stamps/abstract.done
-	$(call layout_check,darwen_bem,scripts/reset_tree.tcl,$(BUILD)/darwen_bem/$(FINAL).odb,$(CHECKS)/darwen_bem/reset_tree.log,,SDC_FILE=constraints/darwen_bem.shift.sdc)
+reset-tree: $(TOP_DONE)
+	$(call layout_check,darwen_bem,scripts/reset_tree.tcl,$(TOP_DIR)/$(FINAL).odb,$(CHECKS)/darwen_bem/reset_tree.log,,BUILD_DIR=$(TOP_DIR) SDC_FILE=constraints/darwen_bem.shift.sdc)
 	grep -E '^reset_tree' $(CHECKS)/darwen_bem/reset_tree.log
 
-reset-tree-bad: $(BUILD)/darwen_bem/stamps/abstract.done
+reset-tree-bad: $(TOP_DONE)
 	status=0; $(MAKE) -s reset-tree CHECKS=$(CHECKS)/reset_tree_bad RESET_TREE_MAX_FANOUT=4 > /dev/null 2>&1 || status=$$?; \
 	grep -E '^(FAIL|reset_tree:)' $(CHECKS)/reset_tree_bad/darwen_bem/reset_tree.log || true; \
 	if [ $$status -ne 0 ] && grep -q '^FAIL reset_tree .*more than 4' $(CHECKS)/reset_tree_bad/darwen_bem/reset_tree.log; \
@@ -241,19 +263,19 @@ reset-tree-bad: $(BUILD)/darwen_bem/stamps/abstract.done
 .PHONY: reset-tree reset-tree-bad
 
 # The same in shift mode, for the raw reset bounds of that mode among the rest
-flat-timing-shift: $(BUILD)/darwen_bem/stamps/abstract.done
+flat-timing-shift: $(TOP_DONE)
 	$(MAKE) -s flat-timing FLAT=$(BUILD)/flat_timing_shift FLAT_ENV="FLAT_SDC=constraints/darwen_bem.shift.sdc $(FLAT_ENV)"
 
 # The same with the kit's own cell library, a later revision than the platform's copy that the
 # flow and sign-off read, at the corners that bound setup and hold.
-flat-timing-kit-lib: $(BUILD)/darwen_bem/stamps/abstract.done
+flat-timing-kit-lib: $(TOP_DONE)
 	$(MAKE) -s flat-timing FLAT=$(BUILD)/flat_timing_kit_lib FLAT_CORNERS="slow fast" \
 	    FLAT_ENV="FLAT_CELL_LIB_DIR=$(KIT_CELL_LIB_DIR) $(FLAT_ENV)"
 
 # The bad cases: the same layout at the slow corner held to limits it cannot meet, a corner
 # whose parasitics are missing, and a small case whose partition clocks a register 2.2 ns late.
 # Each must fail.
-flat-timing-bad: $(BUILD)/darwen_bem/stamps/abstract.done
+flat-timing-bad: $(TOP_DONE)
 	@mkdir -p $(FLAT)/bad_case
 	status=0; $(MAKE) -s flat-timing FLAT=$(FLAT)/bad_case FLAT_CORNERS=slow \
 	    FLAT_ENV="FLAT_LATENCY_LIMIT=1.0 FLAT_SKEW_LIMIT=0.05 FLAT_LOCAL_SKEW_LIMIT=0.001 FLAT_RESET_MARGIN=7.8" > $(FLAT)/bad_case.log 2>&1 || status=$$?; \
@@ -311,7 +333,7 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 # 14 GB a job, so it runs with fewer jobs.
 SIGNOFF_JOBS_darwen_bem ?= 4
 
-signoff: layout
+signoff: layout eco-layout
 	$(MAKE) signoff-bem_carrier
 	$(MAKE) signoff-darwen_bem
 	$(MAKE) verify flat-timing flat-timing-shift flat-timing-kit-lib antenna-strict antenna-strict-bad handoff \
@@ -364,11 +386,13 @@ print-%:
 HANDOFF := $(BUILD)/handoff
 # each level's folder of final views, so that a later release can hand off another layout
 LEVEL_DIR_bem_carrier ?= $(BUILD)/bem_carrier
-LEVEL_DIR_darwen_bem ?= $(BUILD)/darwen_bem
+LEVEL_DIR_darwen_bem ?= $(TOP_DIR)
 HANDOFF_CHECKS := $(CHECKS)/handoff
 HANDOFF_CORNERS := $(CORNERS_abstract)
 # spare cells of the top: nine at each of 32 points
 SPARE_CELLS := 288
+# of which release 1.3's SAT_SEEN uses
+SPARES_USED := 13
 SRAMS_USED := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
@@ -387,7 +411,7 @@ handoff: layout
 	$(MAKE) -s $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level).$(mode).sdc))
 	$(MAKE) -s handoff-arrival
 	$(PYTHON) scripts/spare_cells.py --def $(LEVEL_DIR_darwen_bem)/$(FINAL).def --expect $(SPARE_CELLS) \
-	    --out $(HANDOFF)/darwen_bem_spares.txt
+	    --expect-used $(SPARES_USED) --out $(HANDOFF)/darwen_bem_spares.txt --used $(HANDOFF)/darwen_bem_spares_used.txt
 	$(MAKE) -s check-abstract model-timing check-lef
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --levels $(LEVELS) --corners $(HANDOFF_CORNERS) \
 	    --note "parasitics: the kit's extraction rules ($(notdir $(RCX_RULES))) give one corner; each level's SPEF is that extraction with the capacitance unit at 1.12 pF for slow (maximum RC), 1 pF for typ and 0.88 pF for fast (minimum RC), resistance nominal, as sign-off scales the same rules" \
@@ -618,8 +642,8 @@ define antenna_run
 	    -rd threads=$(THREADS) > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
 endef
 
-antenna-strict: $(ANTENNA)/antenna_strict.drc $(BUILD)/darwen_bem/stamps/finish.done
-	$(call antenna_run,$<,$(BUILD)/darwen_bem/$(FINAL).gds,darwen_bem,$(ANTENNA)/darwen_bem)
+antenna-strict: $(ANTENNA)/antenna_strict.drc $(TOP_DONE)
+	$(call antenna_run,$<,$(TOP_DIR)/$(FINAL).gds,darwen_bem,$(ANTENNA)/darwen_bem)
 	$(PYTHON) scripts/antenna_markers.py $(ANTENNA)/darwen_bem.lyrdb > $(ANTENNA)/darwen_bem.markers \
 	    || { head -50 $(ANTENNA)/darwen_bem.markers; exit 1; }
 	cat $(ANTENNA)/darwen_bem.markers

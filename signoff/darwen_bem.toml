@@ -3,24 +3,45 @@ design = "designs/darwen_bem.json"
 patience = 2
 
 [files]
-synth = "build/darwen_bem/synth.v"
-def = "build/darwen_bem/final.def"
-gds = "build/darwen_bem/final.gds"
+synth = "build/eco/darwen_bem/synth.v"
+def = "build/eco/darwen_bem/final.def"
+gds = "build/eco/darwen_bem/final.gds"
 
-# The outline, ports and pins of release 1.1, which the chip's floorplan places the block by,
-# from a committed extract of its final DEF (scripts/frozen_extract.py). The placement, the
-# clock tree and the netlist are new in release 1.2.
+# Release 1.3 is a metal-only change on release 1.2's final top, as make builds it from commit
+# 1f3161b's RTL (eco/eco.mk).
 [frozen]
-start = "signoff/frozen/darwen_bem_1.1.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 lays the top out again from new RTL, so only the outline and the pins, which the chip's floorplan depends on, stay as release 1.1 had them"
+start = "build/darwen_bem/final.def"
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_u_combiner_2_sdfrbp_1"]
+reason = "the SAT_SEEN flip-flop, a spare whose clock was tied, joins the free-running leaf clknet_leaf_63_clk_sample as a new sink of the clock tree"
 
-# Release 1.2 gives back no power at full load and keeps the area: release 1.1's sign-off
-# power (darwen_bem_eco, 50.61 mW) and its cell area of 564,895 um2 with 3% added. The spare
-# cells are counted in, which is stricter than the target.
+# Goals of the change, written from its plan before its first sign-off run: spare cells only,
+# the touched nets (31 in the plan) and the neighbours the router moves within 100, and release
+# 1.2's sign-off power (43.85 mW) with about 1% added. The area stays release 1.2's.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 100
+
 [[goal]]
 figure = "power_mw"
-max = 50.61
+max = 44.3
 
 [[goal]]
 figure = "cell_area_um2"
@@ -62,4 +83,46 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/cases/fault_strobe_gate_offset.patch"
+fails = "bench"
+
+# SAT_SEEN of release 1.3, each test of the bench against the fault it is there for
+
+[[fault]]
+patch = "tests/cases/fault_sat_after_invert.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_sat_bounds_inclusive.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_sat_clear_any_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_sat_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_sat_fabric_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_sat_gated_clock.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_sat_i_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_sat_no_sample_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_sat_q_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_sat_shift_ignored.patch"
 fails = "bench"
