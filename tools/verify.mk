@@ -4,10 +4,10 @@ VERIFY := $(BUILD)/verify
 VERIFY_SEED ?= 1
 OPENROAD ?= openroad
 VERIFY_NETLIST_bem_carrier ?= $(BUILD)/bem_carrier/$(FINAL).v
-VERIFY_NETLIST_darwen_bem ?= $(BUILD)/darwen_bem/$(FINAL).v
+VERIFY_NETLIST_darwen_bem ?= $(TOP_DIR)/$(FINAL).v
 VERIFY_SPEF_bem_carrier ?= $(BUILD)/bem_carrier/$(FINAL).spef
 VERIFY_LOG_bem_carrier ?= $(BUILD)/bem_carrier/place.log
-VERIFY_LOG_darwen_bem ?= $(BUILD)/darwen_bem/place.log
+VERIFY_LOG_darwen_bem ?= $(TOP_DIR)/place.log
 SIM_CELLS := -v $(CELL_VERILOG)/sg13g2_udp.v -v $(CELL_VERILOG)/sg13g2_stdcell.v \
     -v $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v -y $(SRAM_VERILOG) +libext+.v -nospecify
 
@@ -90,7 +90,7 @@ POWER_WINDOW_CYCLES ?= 5000
 POWER_RUNS := idle workload
 POWER_SCOPE := power_activity_tb.bench.dut
 POWER_PARTITIONS := u_carrier0 u_carrier1 u_carrier2 u_carrier3
-VERIFY_SPEF_darwen_bem ?= $(BUILD)/darwen_bem/$(FINAL).spef
+VERIFY_SPEF_darwen_bem ?= $(TOP_DIR)/$(FINAL).spef
 VERIFY_BLOCK_LEF ?= $(BUILD)/bem_carrier/bem_carrier.lef
 VERIFY_BLOCK_LIB ?= $(BUILD)/bem_carrier/bem_carrier_typ.lib
 
