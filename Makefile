@@ -338,7 +338,7 @@ signoff: layout eco-layout
 	$(MAKE) signoff-darwen_bem
 	$(MAKE) verify flat-timing flat-timing-shift flat-timing-kit-lib antenna-strict antenna-strict-bad handoff \
 	    check-lef-bad check-views-bad bench-bad lockstep lockstep-bad release-tests release-tests-bad \
-	    reset-tree reset-tree-bad
+	    reset-tree reset-tree-bad mask-diff mask-diff-bad eco-eq eco-eq-bad eco-paths eco-paths-bad
 
 .PHONY: signoff
 
@@ -396,13 +396,49 @@ SPARES_USED := 13
 SRAMS_USED := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
+# Mask comparison of the metal-only change: release 1.2's top, merged as the hand-off merges
+# it, against the hand-off's merged GDS, layer by layer over the whole chip. Only Metal1 to
+# Metal4 and the vias between them may change, and no label on any other layer.
+MASK_DIFF := $(BUILD)/mask_diff
+MASK_BEFORE ?= $(MASK_DIFF)/release_1.2.gds
+MASK_AFTER ?= $(HANDOFF)/darwen_bem.gds
+MASK_ALLOW := Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3
+
+define merge_top
+	$(PYTHON_EXE) scripts/merge_gds.py --top $(1) \
+	    --cells $(LEVEL_DIR_bem_carrier)/$(FINAL).gds $(foreach m,$(SRAMS_USED),$(shell grep '/$(m).gds$$' $(BUILD)/macros/gds.txt)) \
+	    --lef $(LEVEL_DIR_bem_carrier)/bem_carrier.lef $(foreach m,$(SRAMS_USED),$(shell grep '/$(m).lef$$' $(BUILD)/macros/lef.txt)) \
+	    --out $(2)
+endef
+
+$(MASK_DIFF)/release_1.2.gds: $(BUILD)/darwen_bem/stamps/finish.done
+	@mkdir -p $(MASK_DIFF)
+	$(call merge_top,$(BUILD)/darwen_bem/$(FINAL).gds,$@)
+
+mask-diff: $(MASK_BEFORE)
+	@mkdir -p $(MASK_DIFF)
+	$(PYTHON_EXE) scripts/mask_diff.py --before $(MASK_BEFORE) --after $(MASK_AFTER) --top darwen_bem \
+	    --allow $(MASK_ALLOW) --layers $(LAYER_PROPERTIES) --report $(MASK_DIFF)/mask_diff.txt
+
+# The bad case: a copy of release 1.2's merged GDS with one Metal5 shape of the top moved by
+# 0.48 um. It must fail, naming Metal5.
+mask-diff-bad: $(MASK_BEFORE)
+	@mkdir -p $(MASK_DIFF)
+	$(PYTHON_EXE) tests/cases/mask_shape_moved.py $(MASK_BEFORE) $(MASK_DIFF)/bad_case.gds
+	status=0; $(PYTHON_EXE) scripts/mask_diff.py --before $(MASK_BEFORE) --after $(MASK_DIFF)/bad_case.gds --top darwen_bem \
+	    --allow $(MASK_ALLOW) --layers $(LAYER_PROPERTIES) --report $(MASK_DIFF)/bad_case.txt > $(MASK_DIFF)/bad_case.log 2>&1 \
+	    || status=$$?; \
+	cat $(MASK_DIFF)/bad_case.log; \
+	if [ $$status -eq 1 ] && grep -q '^mask_diff: FAIL, layer Metal5\.drawing (67/0) changed (area ' $(MASK_DIFF)/bad_case.log; \
+	then echo "mask-diff-bad: the bad case fails, as it must"; \
+	else echo "mask-diff-bad: the bad case was not refused (exit $$status)"; exit 1; fi
+
+.PHONY: mask-diff mask-diff-bad
+
 .PHONY: handoff handoff-arrival check-abstract check-abstract-bad model-timing model-timing-bad
 handoff: layout
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	$(PYTHON_EXE) scripts/merge_gds.py --top $(LEVEL_DIR_darwen_bem)/$(FINAL).gds \
-	    --cells $(LEVEL_DIR_bem_carrier)/$(FINAL).gds $(foreach m,$(SRAMS_USED),$(shell grep '/$(m).gds$$' $(BUILD)/macros/gds.txt)) \
-	    --lef $(LEVEL_DIR_bem_carrier)/bem_carrier.lef $(foreach m,$(SRAMS_USED),$(shell grep '/$(m).lef$$' $(BUILD)/macros/lef.txt)) \
-	    --out $(HANDOFF)/darwen_bem.gds
+	$(call merge_top,$(LEVEL_DIR_darwen_bem)/$(FINAL).gds,$(HANDOFF)/darwen_bem.gds)
 	$(PYTHON_EXE) scripts/check_withdrawn.py --withdrawn $(BUILD)/macros/withdrawn.txt $(HANDOFF)/darwen_bem.gds
 	$(foreach level,$(LEVELS),cp $(LEVEL_DIR_$(level))/$(level).lef $(HANDOFF)/ && cp $(LEVEL_DIR_$(level))/$(FINAL).v $(HANDOFF)/$(level).v && \
 	    $(foreach corner,$(HANDOFF_CORNERS),cp $(LEVEL_DIR_$(level))/$(level)_$(corner).lib $(HANDOFF)/ && \

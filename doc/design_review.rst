@@ -255,3 +255,187 @@ Review of release 1.2
        pitch.
      - ``scripts/spare_cells.py --expect 288`` in ``make handoff``
 
+Release 1.3 review
+------------------
+
+This review read the requirements and the parts of the plan that release 1.3
+adds or rests on: the specification's sections Combiner, Clip indicator,
+Register bridge and resets, Reset distribution, Clocks and power, Spare cells
+and Metal-only change of release 1.3, and the interface's register table. The
+plan's netlist facts were taken as given, delays come from the kit's slow and
+fast Liberty and antenna rules from its technology LEF, and the fixes below are
+proposed to the plan, which does not carry them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - Read per endpoint, the slack goal fails at ``access_rdata[17]``: the new
+       mux in front of it adds 0.25 ns (``sg13g2_mux2_1`` A0 to X at the slow
+       corner) to every path into it, against 0.157 ns allowed. The flag's D
+       pin has no release 1.2 slack at all, because the spare's clock was
+       tied, so the goal does not bound the new path. Read as "within 2%", a
+       hold slack of +0.076 ns may also fall to -0.081 ns.
+     - medium
+     - State the goal on the worst setup and hold slack of each clock, mode
+       and corner, never below zero. List the endpoints that change (the flag,
+       ``access_rdata[17]``, the saturation registers behind the three compare
+       nets that gain a load, the sinks of ``clknet_leaf_14_clk_sample``) with
+       their release 1.2 slack where one exists, and require non-negative
+       slack at each.
+     - ECO sign-off timing against release 1.2's report, with the listed
+       endpoints compared one by one in the run record
+   * - U2
+     - The clamp path has no budget. After the compare it passes
+       ``nor2_1`` or ``mux2_1`` (0.19 or 0.33 ns), ``nand2_1`` (0.14 ns),
+       ``buf_4`` into about 0.1 pF (0.30 ns), ``a21oi_1`` (0.27 ns),
+       ``inv_2`` (0.08 ns) and the scan flip-flop's setup (0.33 ns), about
+       1.4 ns at the slow corner against about 0.5 ns for the saturation's own
+       register. It is launched behind the combiner's gate and taken on a free
+       leaf. The path from ``CTRL.SHIFT``, which crosses the 580 um twice, is
+       not named.
+     - medium
+     - Give release 1.2's slack at the saturation registers and at the end of
+       the ``SHIFT`` path, less about 0.9 ns and the skew between the two
+       leaves, as the estimate for both new paths. If that falls short,
+       register the clamp in a combiner spare flip-flop on a free leaf and send
+       the registered clamp north. The flag is then set from cycle d, and both
+       documents' cycle statements change with it.
+     - slow and fast timing of the flag's D from the pair registers and from
+       ``CTRL.SHIFT``, in the ECO run record
+   * - U3
+     - Every touched net loses all its wires and is routed again on Metal1 to
+       Metal4. A net that only gains or loses a pin (the clock and reset
+       leaves, ``net1953``, ``held_wdata[17]``, the compare nets) and had a
+       segment on Via4 or Metal5 in release 1.2 then changes a layer that must
+       stay, and the existing sinks of the clock and reset leaves get new
+       wiring and new arrival times.
+     - medium
+     - Keep every existing shape of a net that gains a pin and add only the
+       new branch on Metal1 to Metal4. Cut only the stub of a pin that leaves.
+       Before routing, list the layers of each touched net in release 1.2 and
+       stop if any reaches Via4.
+     - the layer list in the ECO run record; the mask XOR; setup and hold of
+       the existing sinks of both leaves
+   * - U4
+     - The register table says a clearing write clears the flag "unless a
+       clamp sets it in the same cycle". By the table's own rule, a clamp that
+       sets the flag from write cycle w is the sample on ``dac_*`` in cycle
+       w+1, which the specification lets the write clear. The sample that
+       keeps the flag set is the one in cycle w+2. The cycle in which a write
+       or read is performed is also not visible at the ports.
+     - medium
+     - Write "unless the sample on ``dac_i`` and ``dac_q`` in cycle w+2 is
+       clamped, w being the sample cycle in which the write is performed". Add
+       that a transfer is performed after its address phase and before it
+       completes, so a read whose address phase follows cycle d-1 returns the
+       flag and one that completes before cycle d-1 does not.
+     - bench run with a clearing write performed in each of cycles d-2 to d+1
+       of an isolated clamp, checked against the model at the strobe
+   * - U5
+     - Section Clip indicator relies on the sums behind a closed combiner gate
+       being zero, but the plan nowhere gives that gate's enable. If the gate
+       closed with a pair register still holding an I sum of 40,000 (20,000 at
+       the port at ``SHIFT`` 1), a ``CTRL`` write of ``SHIFT`` 0 would make
+       the compare report a clamp in every cycle. The flag would be set with no
+       clamped sample at the port, and every clearing write would be undone.
+     - low
+     - Add the combiner's gate to the gate table with its enable, and make the
+       assertion check that the pair and saturation registers hold zero
+       whenever that enable is low.
+     - bench run: a burst with an I sum of 40,000 at ``SHIFT`` 1, idle until
+       the gate closes, ``SHIFT`` 0 written, a clearing write, then a read
+       returning zero; the assertion in every run
+   * - U6
+     - The clamp wire is given as 580 um, but section Reset distribution puts
+       the register block about 1,000 um north of mid-height, where the
+       combiner sits. The wire may be 800 to 1,000 um, and the delay, the load
+       on the ``buf_4`` and the antenna ratio grow with it.
+     - low
+     - State the placed coordinates of ``spare_u_combiner_6`` and
+       ``spare_u_regs_6`` and the routed length, and correct the figure that
+       is wrong.
+     - the clamp net's routed length in the ECO run record
+   * - U7
+     - No cell can be added and the spare groups hold no diode. If the clamp
+       net's long run lies on a lower layer than its climb at the driver (for
+       example Metal2, going up to Metal4 at the combiner), then at the Metal2
+       etch about 116 um2 of metal (580 um by 0.2 um) hangs on the 0.2418 um2
+       gate of the ``a21oi_1`` B1 pin, a ratio of 480 against the kit's 200.
+     - low
+     - Route the long run on Metal4 with only short stubs below it at the
+       sink, so the driver's diffusion is connected when it is etched, and
+       check antennas on the touched nets before splicing.
+     - sign-off's antenna check on the ECO database
+   * - U8
+     - The reset leaf is named without its root. Section Reset distribution
+       plans two sample reset trees, the first synchronizer's and the one on
+       the inverted net that carries the register block's synchronously
+       asserted reset. A leaf of the second on the flip-flop's active-low
+       ``RESET_B`` would hold ``SAT_SEEN`` clear in operation.
+     - low
+     - Name the root (the first synchronizer's active-low output) and say
+       that the flag, unlike its neighbours, clears asynchronously, which is
+       safe because it drives no SRAM pin.
+     - equivalence of the ECO netlist with the patched RTL; bench run with a
+       clamp and a read returning 1, then a sample reset and a read returning 0
+   * - U9
+     - ``spare_u_regs_1_nand2_1`` is labelled "no ``STATUS`` read", but
+       ``net6554`` carries no direction, so on a ``STATUS`` write
+       ``access_rdata[17]`` takes the flag as well. An RTL patch or model
+       written from the label differs from the netlist on writes.
+     - low
+     - Call it "no ``STATUS`` access", and write the RTL patch and the model to
+       load the flag on every ``STATUS`` access.
+     - equivalence of the ECO netlist with the patched RTL
+   * - U10
+     - The change's goals name cells, nets, sign-off power and slack only.
+       Flat timing, the reset bounds' 2.0 ns, idle power (7.0 mW at the top and
+       10% of full load), full load (184.3 mW), the fetch and start latencies
+       (3 and 24 cycles), the LEF byte-identical to release 1.0's and the
+       unchanged partition views are missing, so the ECO's sign-off
+       configuration has no figure to hold them to.
+     - medium
+     - List every goal of the change in one table in section Metal-only change
+       of release 1.3, each with the run that measures it.
+     - the ECO sign-off configuration's targets; ``make signoff`` with the ECO
+   * - U11
+     - After the change 11 spares are in use, but ``scripts/spare_cells.py
+       --expect 288`` and the hand-off list still offer all 288, and the scan
+       checks still expect 32 spare flip-flops and 1,821 on the
+       ``scan_in[16]`` chain. A later change could pick
+       ``spare_u_regs_6_sdfrbp_1`` again.
+     - low
+     - Release 1.3's hand-off lists the 277 free spares apart from the 11 in
+       use, and its checks expect 31 spare flip-flops and 1,822 on that chain.
+     - ``make handoff`` and the scan shift run on the ECO database
+   * - U12
+     - The plan keeps fill as it is. Where release 1.2 has metal fill on
+       Metal1 to Metal4, in the database or added at the GDS merge, a new wire
+       that crosses a fill shape shorts to it or breaks its spacing.
+     - low
+     - State where metal fill is made. Remove fill on Metal1 to Metal4 near
+       the new wires before routing and fill those layers again after, keeping
+       every other layer's fill from release 1.2.
+     - DRC with density on the ECO GDS; the mask XOR
+
+The rest was worked through without a fault. The 11 cells compute the stated
+function, a clamp wins over a clearing write in the same cycle, and
+``INVERT_Q`` and ``SWAP_IQ`` act after the compare. The cycle statements of
+section Clip indicator agree with the ``CTRL`` timing in section Combiner and
+with the latency table (a saturated sum formed at the edge that ends cycle t is
+on the port in cycle t+2), and after a ``SHIFT`` change each sample is judged
+with the shift it was formed with. The read-back mux clears under the
+synchronous reset, the fabric reset does not reach the flag, and a clearing
+write is taken while the combiner's gate is closed. Every net the change reads
+stays within the fanout limit of 8 (the reset leaf and three compare nets reach
+exactly 8), about 31 nets are routed again against a limit of 100, and the new
+free-running flip-flop adds about 0.01 mW. At the fast corner the read path
+from the flag into ``access_rdata[17]`` and the new scan link each have about
+0.2 ns before clock skew and uncertainty, which sign-off hold measures.

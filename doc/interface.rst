@@ -250,7 +250,9 @@ Registers
        cleared (release 1.3; read as zero before). A clamped sample on
        ``dac_i`` and ``dac_q`` in cycle d sets it from cycle d-1, and a read
        performed in cycle d-1 or later returns it. A write with bit 17 one
-       clears it from the next cycle unless a clamp sets it in the same cycle.
+       clears it from the next cycle, unless the sum formed at the end of the
+       write's cycle clamps (the sample on the port two cycles later), which
+       keeps it set.
        The sample reset clears it, the fabric reset alone does not.
    * - 0x008
      - ``SF_LEN``

@@ -521,7 +521,8 @@ The fabric reset alone leaves it as it is.
 The flag is held by a register of the port's free-running branch, so that a
 clearing write is taken while the combiner's gate is closed. Clamps can only
 happen while that gate is open, since the sums behind a closed gate have
-drained to zero, and an assertion in the RTL checks it.
+drained to zero: the gate opens with any active lane and closes 15 cycles
+after the last one (``drain``), and an assertion in the RTL checks it.
 
 Latency
 -------
@@ -879,13 +880,17 @@ until a change uses them, which is their purpose.
 Metal-only change of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``SAT_SEEN`` is built into release 1.2's final top database from 11 of its
+``SAT_SEEN`` is built into release 1.2's final top database from 13 of its
 spare cells, so that only Metal1 to Metal4 and Via1 to Via3 change. No cell is
 added, removed, moved or resized, and the base layers, Via4, Metal5, TopVia1,
-TopMetal1, TopVia2 and TopMetal2 stay as they are. The logic takes nets that the
+TopMetal1, TopVia2 and TopMetal2 stay as they are. The top has no metal fill,
+only filler cells, which stay where they are. The logic takes nets that the
 released netlist already has. Each was found by simulating the released
 netlist's logic on random register values and comparing every net with the
-wanted function, and the equivalence check proves the result.
+wanted function (``scripts/eco_nets.py``), and the equivalence check proves the
+result. Where several nets carry a function, the one chosen has wires on
+Metal4 at most, since a net that is routed again loses all its wires, and room
+under the fanout limit of 8.
 
 .. list-table:: Nets of the released netlist that the change reads
    :header-rows: 1
@@ -905,21 +910,18 @@ wanted function, and the equivalence check proves the result.
    * - ``_15967_``
      - Q sum below -32768 after the shift
      - 7
-   * - ``_00505_``
-     - no register write (``strobe & strobe_write & is_register`` low)
-     - 3
-   * - ``_00819_``
-     - offset other than 0x004
-     - 2
-   * - ``_00823_``
+   * - ``_00854_``
+     - register write (``strobe & strobe_write & is_register``)
+     - 7
+   * - ``_00972_``
      - offset 0x004
-     - 5
+     - 4
+   * - ``_01471_``
+     - write data bit 17, inverted
+     - 2
    * - ``net6554``
-     - ``strobe & is_register`` outside the synchronous reset
+     - register access (``strobe & is_register``) outside the synchronous reset
      - 5
-   * - ``u_bridge.held_wdata[17]``
-     - write data bit 17
-     - 6
    * - ``_01307_``
      - next value of ``access_rdata[17]`` in release 1.2
      - 1
@@ -929,61 +931,85 @@ wanted function, and the equivalence check proves the result.
 
    * - spare cell
      - function
-   * - ``spare_u_combiner_2_nor2_1``
-     - I not clamped, from ``_16099_`` and ``_16100_``
+   * - ``spare_u_combiner_6_nor2_1``
+     - I not clamped
    * - ``spare_u_combiner_6_mux2_1``
      - Q not clamped: ``_15970_`` unless ``_15967_``, the other input left on
        the tie cell
    * - ``spare_u_combiner_6_nand2_1``
      - a clamp on I or Q
-   * - ``spare_u_combiner_6_buf_4``
-     - drives the clamp 580 um north to the register block
-   * - ``spare_u_regs_5_nor2_1``
-     - a register write to offset 0x004
-   * - ``spare_u_regs_5_a21oi_1``
-     - no clearing write (with ``held_wdata[17]``; B1 stays on the tie cell)
-   * - ``spare_u_regs_6_a21oi_1``
-     - next flag, inverted: neither a clamp nor a flag kept through the cycle
-   * - ``spare_u_regs_6_inv_2``
+   * - ``spare_u_regs_2_nand2_1``
+     - no register write to offset 0x004
+   * - ``spare_u_regs_2_nor2_1``
+     - a clearing write (with ``_01471_``)
+   * - ``spare_u_regs_2_buf_4``
+     - drives the clearing write 520 um south to the flag
+   * - ``spare_u_combiner_2_mux2_1``
+     - the flag kept, unless a clearing write comes (other input on the tie
+       cell)
+   * - ``spare_u_combiner_2_nor2_1``
+     - next flag, inverted: neither a clamp nor a kept flag
+   * - ``spare_u_combiner_2_inv_2``
      - next flag
-   * - ``spare_u_regs_6_sdfrbp_1``
+   * - ``spare_u_combiner_2_sdfrbp_1``
      - ``SAT_SEEN``
+   * - ``spare_u_combiner_2_buf_4``
+     - drives the flag 520 um north to the register block
    * - ``spare_u_regs_1_nand2_1``
-     - no ``STATUS`` read, from ``net6554`` and ``_00823_``
+     - no register access at offset 0x004 (a read or a write)
    * - ``spare_u_regs_1_mux2_1``
-     - ``access_rdata[17]``'s next value: the flag on a ``STATUS`` read,
+     - ``access_rdata[17]``'s next value: the flag on a ``STATUS`` access,
        ``_01307_`` otherwise
 
 The mux in front of ``access_rdata[17]`` can select the flag outright, because
 the released read multiplexer gives zero in bit 17 at offset 0x004, and its
 select carries the synchronous reset, so the read data still clears under it.
-The flag's flip-flop sits in the register block, where its reads, its clearing
-write and its scan neighbours are, and only the clamp crosses from the combiner.
-It takes its clock from ``clknet_leaf_14_clk_sample``, a leaf of the free-running
-branch with 3 sinks, and its reset from ``reset_sample_tree_0_71303``, a leaf of
-the planned sample reset tree with 7 loads, so both stay within the fanout limit
-of 8. Its scan enable comes from ``net1953`` (5 loads), and it joins the chain on
-``scan_in[16]`` between ``u_regs.sf_len[7]`` and
-``u_timebase.sf_len_less_lead[3]``, which takes that chain from 1,821 to 1,822
-flip-flops.
+Like every register, ``access_rdata`` loads on a write as well as on a read.
+
+The flag's flip-flop sits in the combiner, next to the saturation, so that the
+clamp, the path with the least slack, stays short. Only the clearing write and
+the flag's read-back cross the 520 um to the register block, and both start at
+registers with more than 2 ns to spare. The flip-flop takes its clock from
+``clknet_leaf_63_clk_sample``, a leaf of the free-running branch that also
+clocks the DAC port registers (4 sinks before), and its reset from
+``reset_sample_tree_0_23255``, a leaf of the planned tree of the sample reset
+that asserts asynchronously (root ``u_reset_sample.u_bypass``, 7 loads before),
+so both stay within the fanout limit of 8. Its scan enable comes from
+``net2451`` (6 loads). It joins the chain on ``scan_in[16]`` between
+``u_combiner.dac_q[11]`` and ``u_combiner.dac_q[6]``, on the same clock leaf,
+which takes that chain from 1,821 to 1,822 flip-flops. The spare flip-flops
+outside the chains are then 31.
 
 The router moves neighbouring nets and clock trunks when it routes a change, so
-every net that the change does not touch is held. The touched nets (about 30:
-the 11 new ones, the nets above that gain or lose a pin, the clock, reset and
-scan enable leaves, the chain's link and the tie nets of the five spare groups)
-lose their wires and are routed again on Metal1 to Metal4. In a scratch session
-read from the DEF, every other net is made special with its shapes as special
-wires, the touched nets are routed there, and their wiring is spliced into the
-patched DEF. Fill and every other shape stay as they are.
+every net that the change does not touch is held. The touched nets (31: the 9
+new ones, the 9 nets above, the clock, reset and scan enable leaves, both ends
+of the chain's link, the tie nets of the five spare groups and the tiehi net
+whose flip-flop reset moved) lose their wires and are routed again on Metal2 to
+Metal4. In a scratch session every other net is made special, with its wire
+shapes as special boxes. Held metal right at a touched pin leaves the router no
+way into it, so the nets with wires within 1 um of a touched pin on Metal1,
+Via1 or Metal2 stay ordinary there and may be moved to make way, unless they
+reach Metal5. The touched nets' routes, and those of the neighbours that moved,
+are written into the patched database, checked against a DEF spliced from the
+same routes, and the finish stage writes the final views.
 
 The goals are at most 0 cells added, removed, moved or resized, at most 100 nets
-routed again and at most 44.3 mW of sign-off power. Timing gives nothing away
-against release 1.2: each sign-off slack stays within 2% of the period (0.157 ns
-in the sample clock) of release 1.2's. The clamp's path runs from the pair
-registers through the saturation's compare and 580 um of wire to the flag. It
-is the new path with the least slack, and runs/ records it at slow and fast
-with the clearing write, the read-back and the scan path. A mask check XORs release 1.2's and release 1.3's merged GDS layer by
-layer and fails on a change outside Metal1 to Metal4 and Via1 to Via3.
+routed again and at most 44.3 mW of sign-off power. The other targets are
+release 1.2's, with nothing given away. Each sign-off slack, the worst of each
+mode at each corner as sign-off reports it, stays within 2% of the period of
+release 1.2's (0.157 ns in the sample clock). Flat timing keeps slow setup of at
+least +0.410 and +0.069 ns with the two cell library revisions and fast hold of
+at least +0.060 and +0.046 ns, skew of at most 0.7 ns, insertion of at most
+5.1 ns and local skew at each SRAM of at most 0.2 ns. The raw reset bounds keep
+2.0 ns in both modes. Power by release 1.2's method keeps the top's own idle at
+7.0 mW at most, the whole design's idle over full load at 10% at most and full
+load at 184.3 mW at most. Fetch latency 3, start latency 24, the stream rate
+and the 8 bursts stay. The top's LEF stays byte for byte release 1.0's, and the
+partition and its ten views are not touched. The new paths (the clamp to the
+flag, the clearing write, the read-back and the scan link) are reported with
+their slack at slow and fast. A mask check XORs release 1.2's and release 1.3's
+merged GDS layer by layer and fails on a change outside Metal1 to Metal4 and
+Via1 to Via3.
 
 Partitions route on Metal1 to TopMetal1, with Metal5 straps across their SRAMs
 and supply pins on TopMetal1. The top adds TopMetal2 across the die. The static

@@ -74,3 +74,26 @@ eco-eq-bad: $(BUILD)/darwen_bem/stamps/finish.done
 	echo "equivalence bad case: release 1.2's final netlist differs from release 1.3's RTL, as it must"
 
 .PHONY: eco-eq eco-eq-bad
+
+# Slack of the new paths at slow and fast (clamp, clearing write, read-back, scan link). The
+# bad case is release 1.2's final layout, which has none of them.
+define eco_paths
+	$(call layout_check,darwen_bem,eco/paths.tcl,$(1)/$(FINAL).odb,$(ECO)/paths$(2)/$(3).log,,BUILD_DIR=$(1) CORNER=$(3) SDC_FILE=constraints/darwen_bem.func.sdc)
+	grep -E '^eco_path' $(ECO)/paths$(2)/$(3).log
+endef
+
+eco-paths: $(TOP_DONE)
+	$(call eco_paths,$(TOP_DIR),,slow)
+	$(call eco_paths,$(TOP_DIR),,fast)
+
+eco-paths-bad: $(BUILD)/darwen_bem/stamps/abstract.done
+	status=0; $(MAKE) -s eco-paths-run-bad > $(ECO)/paths_bad.log 2>&1 || status=$$?; \
+	grep -E '^(FAIL|eco_paths)' $(ECO)/paths_bad/slow.log || true; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL eco_paths: no max path for clamp_to_flag' $(ECO)/paths_bad/slow.log; \
+	then echo "eco-paths-bad: the bad case fails, as it must"; \
+	else echo "eco-paths-bad: the bad case was not refused"; exit 1; fi
+
+eco-paths-run-bad:
+	$(call eco_paths,$(BUILD)/darwen_bem,_bad,slow)
+
+.PHONY: eco-paths eco-paths-bad eco-paths-run-bad

@@ -25,7 +25,8 @@ def views(levels, corners):
         (rf"{level}_{corner}\.spef", "parasitics"),
         (rf"{level}\.(?P<mode>\w+)\.sdc", "constraints, {mode} mode"),
         (r"usable\.txt", "usable SRAM macros of the kit"),
-        (rf"{level}_spares\.txt", "spare cells for metal-only changes"),
+        (rf"{level}_spares\.txt", "free spare cells for metal-only changes"),
+        (rf"{level}_spares_used\.txt", "spare cells used by metal-only changes, with their nets"),
     ]
 
 
