@@ -116,16 +116,16 @@ check-eq-bad: $(BUILD)/macros/usable.txt
 # release 1.2's top RTL, written only where it differs from what is there
 $(BASE_SRC)/files.txt: FORCE
 	@mkdir -p $(BASE_SRC)
-	@git show $(BASE_RELEASE):designs/darwen_bem.json \
-	| $(PYTHON) -c 'import json, sys; print("\n".join(json.load(sys.stdin)["files"]))' > $@.part
-	@printf '%s\n' $(call design_files,darwen_bem) | cmp -s - $@.part \
-	    || { echo "base: release $(BASE_RELEASE) lists other top files than designs/darwen_bem.json"; exit 1; }
-	@while read -r file; do \
+	@part=$@.$$$$; git show $(BASE_RELEASE):designs/darwen_bem.json \
+	| $(PYTHON) -c 'import json, sys; print("\n".join(json.load(sys.stdin)["files"]))' > $$part; \
+	printf '%s\n' $(call design_files,darwen_bem) | cmp -s - $$part \
+	    || { rm -f $$part; echo "base: release $(BASE_RELEASE) lists other top files than designs/darwen_bem.json"; exit 1; }; \
+	while read -r file; do \
 	    mkdir -p $(BASE_SRC)/$$(dirname $$file); \
-	    git show $(BASE_RELEASE):$$file > $(BASE_SRC)/$$file.part || exit 1; \
-	    cmp -s $(BASE_SRC)/$$file.part $(BASE_SRC)/$$file && rm $(BASE_SRC)/$$file.part || mv $(BASE_SRC)/$$file.part $(BASE_SRC)/$$file; \
-	done < $@.part
-	@cmp -s $@.part $@ && rm $@.part || mv $@.part $@
+	    git show $(BASE_RELEASE):$$file > $(BASE_SRC)/$$file.$$$$ || exit 1; \
+	    cmp -s $(BASE_SRC)/$$file.$$$$ $(BASE_SRC)/$$file && rm $(BASE_SRC)/$$file.$$$$ || mv $(BASE_SRC)/$$file.$$$$ $(BASE_SRC)/$$file; \
+	done < $$part; \
+	cmp -s $$part $@ && rm $$part || mv $$part $@
 
 # Layout. Each stage reads its own script and hooks, the scripts and settings that no stage is
 # named after, the constraints and the record of the stage before it; the first stage reads the

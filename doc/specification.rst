@@ -975,9 +975,9 @@ clocks the DAC port registers (4 sinks before), and its reset from
 ``reset_sample_tree_0_23255``, a leaf of the planned tree of the sample reset
 that asserts asynchronously (root ``u_reset_sample.u_bypass``, 7 loads before),
 so both stay within the fanout limit of 8. Its scan enable comes from
-``net2451`` (6 loads). It joins the chain on ``scan_in[16]`` between
+``net2451`` (6 loads). It joins the chain on ``scan_in[17]`` between
 ``u_combiner.dac_q[11]`` and ``u_combiner.dac_q[6]``, on the same clock leaf,
-which takes that chain from 1,821 to 1,822 flip-flops. The spare flip-flops
+which takes that chain from 1,820 to 1,821 flip-flops. The spare flip-flops
 outside the chains are then 31.
 
 The router moves neighbouring nets and clock trunks when it routes a change, so

@@ -97,3 +97,16 @@ eco-paths-run-bad:
 	$(call eco_paths,$(BUILD)/darwen_bem,_bad,slow)
 
 .PHONY: eco-paths eco-paths-bad eco-paths-run-bad
+
+# The picture of the change for the README: cells as their LEF pins, the changed nets' wires
+# and the used spares outlined, over the combiner and the register block
+ECO_PICTURE_WINDOW := 1200 1270 1500 1900
+
+eco-picture: $(TOP_DONE)
+	$(PYTHON) scripts/spare_cells.py --def $(TOP_DIR)/$(FINAL).def --expect $(SPARE_CELLS) --expect-used $(SPARES_USED) \
+	    --out $(ECO)/spares.txt --used $(ECO)/spares_used.txt
+	$(PYTHON_EXE) eco/picture.py --def $(TOP_DIR)/$(FINAL).def --nets $(TOP_DIR)/eco_changed.txt --used $(ECO)/spares_used.txt \
+	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    $(BUILD)/bem_carrier/bem_carrier.lef $$(cat $(BUILD)/macros/lef.txt) --window $(ECO_PICTURE_WINDOW) \
+	    --layer-properties $(LAYER_PROPERTIES) --hide Metal1 --width 420 --png doc/images/darwen_bem_sat_seen.png
+.PHONY: eco-picture

@@ -39,7 +39,7 @@ corner, one corner a session.
      - at most 5.1
    * - local skew at an SRAM, worst of 23
      - 0.066 ns
-     - 0.092 ns (``u_plan_ram``)
+     - 0.061 ns (``u_carrier3``, lane 0, bank 0; see the correction below)
      - at most 0.2
    * - raw reset bounds, func / shift, slow
      -
@@ -53,3 +53,22 @@ Both slow setup figures are the partition's own Farrow path (``mu_stage[51]`` to
 ns. Insertion delay grew by 0.13 ns, since the gated branches add the gate and
 its own tree levels. In shift mode the setup slack at slow is +2.082 ns, the
 raw reset bound through the bridge (runs/reset-tree-1.rst).
+
+Correction
+----------
+
+This record first gave the worst local skew at an SRAM as 0.092 ns at
+``u_plan_ram``. No run printed that figure. The slow-corner log of ``make
+flat-timing`` on this layout prints 0.061 ns at
+``u_carrier3/g_lane[0].u_lane.u_wave_fetch.g_bank[0].u_sram.u_macro`` as the
+worst of the 23 SRAMs, with 0.056 ns at ``u_plan_ram``; the kit's cell library
+gives 0.062 ns (``u_carrier1``, lane 0, bank 0). Every log of flat timing and of
+the flow kept from release 1.2's runs was searched for 0.092, and none holds it,
+so the figure was written in error, not taken from a run. The table above now
+gives the logged figure. A clean build of commit 1f3161b (runs/rebuild-2.rst)
+prints the same 0.061 ns.
+
+.. code-block:: text
+
+   clk_sample local skew at SRAMs +0.061 ns, u_carrier3/g_lane[0].u_lane.u_wave_fetch.g_bank[0].u_sram.u_macro
+   u_plan_ram.u_macro   clock  2.370 ns,  32 output registers, local skew +0.056 ns
