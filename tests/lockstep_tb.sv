@@ -87,9 +87,23 @@ module lockstep_tb;
       status_data <= bench.dut.ahb_hsel && bench.dut.ahb_htrans[1] && !bench.dut.ahb_hwrite
                   && bench.dut.ahb_haddr[16:14] == 3'b000 && bench.dut.ahb_haddr[7:2] == 6'd1;
 
+  // The slave keeps a read's data on ahb_hrdata until the next read completes, so bit 17 stays
+  // masked after a STATUS read until then.
+  logic read_data = 1'b0;
+  logic status_held = 1'b0;
+  logic status_mask;
+
   always @(posedge bench.clk_fabric) begin
-    compare("ahb_hrdata", "fabric", fabric_cycles, bench.dut.ahb_hrdata & ~(32'(status_data) << 17),
-            ahb_hrdata & ~(32'(status_data) << 17));
+    if (bench.dut.ahb_hready && read_data) status_held <= status_data;
+    if (bench.dut.ahb_hready)
+      read_data <= bench.dut.ahb_hsel && bench.dut.ahb_htrans[1] && !bench.dut.ahb_hwrite;
+  end
+
+  assign status_mask = status_data || (status_held && !(read_data && bench.dut.ahb_hreadyout));
+
+  always @(posedge bench.clk_fabric) begin
+    compare("ahb_hrdata", "fabric", fabric_cycles, bench.dut.ahb_hrdata & ~(32'(status_mask) << 17),
+            ahb_hrdata & ~(32'(status_mask) << 17));
     compare("ahb_hreadyout", "fabric", fabric_cycles, bench.dut.ahb_hreadyout, ahb_hreadyout);
     compare("ahb_hresp", "fabric", fabric_cycles, bench.dut.ahb_hresp, ahb_hresp);
     compare("scan_out", "fabric", fabric_cycles, bench.dut.scan_out, scan_out);

@@ -265,6 +265,23 @@ module automatic release_tb;
   // counted at the rising edge, so that the bus task reads it steady at the falling one
   always @(posedge clk_fabric) fabric_cycle++;
 
+  // No plan-RAM read once the walk has passed its last entry, which release 1.2's idle power
+  // counts on. The macro's enable is registered, so an enable is judged by the walk's state in
+  // the cycle before it, when it was issued. Host accesses to the plan window are left out.
+  bit plan_on_bus;
+  bit walk_done_before = 1'b1;
+  int walks_ended;
+  int late_plan_reads;
+
+  always @(posedge clk_sample) begin
+    if (rst_sample_n && dut.plan_men === 1'b1 && walk_done_before && !plan_on_bus) begin
+      late_plan_reads++;
+      if (late_plan_reads <= SHOWN) fail("plan-RAM enabled after the walk's last entry");
+    end
+    if (dut.u_scheduler.fetch_done === 1'b1 && !walk_done_before && rst_sample_n) walks_ended++;
+    walk_done_before = dut.u_scheduler.fetch_done !== 1'b0;
+  end
+
   initial begin
     #(MAX_CYCLES * 7.843);
     $display("BENCH FAIL watchdog after %0d sample cycles in %s", cycle, test_name);
@@ -296,6 +313,7 @@ module automatic release_tb;
     ahb_htrans = NONSEQ;
     ahb_hsize = 3'd2;
     address_fabric_cycle = fabric_cycle;
+    plan_on_bus = (address & 'h1F800) == PLAN_BASE;
     if (is_ctrl) begin
       ctrl_on_bus = 1;
       ctrl_on_bus_value = data;
@@ -314,6 +332,7 @@ module automatic release_tb;
       end
     end
     wait_states = data_cycles;
+    plan_on_bus = 0;
     rdata = ahb_hrdata;
     error = ahb_hresp === 1'b1;
     if (ahb_hresp !== 1'b0 && ahb_hresp !== 1'b1) fail("ahb_hresp unknown");
@@ -464,6 +483,8 @@ module automatic release_tb;
 
   task automatic finish_run();
     $display("%0d cycles compared, %0d mismatches", cycle, mismatches);
+    $display("%0d walks ended, %0d plan-RAM reads after a walk's last entry", walks_ended, late_plan_reads);
+    if (walks_ended == 0) fail("no walk ended, so the plan-RAM check saw none");
     foreach (failure_notes[k]) $display("  %s", failure_notes[k]);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d checks failed in %s, first: %s", failures, test_name, failure_notes[0]);
