@@ -131,7 +131,24 @@ define release_bad_case
 
 endef
 
+# A bad case written as a patch of the RTL, applied to a copy of rtl/: the fault with the test
+# that must fail on it. In fault_plan_read_after_walk the walk reads its last entry once more
+# after it ends, which no port shows (release 1.2's top mutant 102).
+define release_bad_patch
+	@rm -rf $(RELEASE_TESTS_BAD)/$(1) && mkdir -p $(RELEASE_TESTS_BAD)/$(1)
+	cp -r rtl $(RELEASE_TESTS_BAD)/$(1)/
+	patch -p1 -s --no-backup-if-mismatch -d $(RELEASE_TESTS_BAD)/$(1) < tests/cases/$(1).patch
+	$(call bench_run,$(RELEASE_TESTS_BAD)/$(1),$(call release_files,$(addprefix $(RELEASE_TESTS_BAD)/$(1)/,$(call design_files,darwen_bem))),release_tb,+test=$(2) +period_ns=$(LOCKSTEP_PERIOD_NS),$(2))
+	@grep -E '^BENCH (PASS|FAIL)' $(RELEASE_TESTS_BAD)/$(1)/$(2).log | cut -c1-240 || tail -12 $(RELEASE_TESTS_BAD)/$(1)/$(2).log
+	@grep -m3 -E 'check failed|Assertion|ERROR' $(RELEASE_TESTS_BAD)/$(1)/$(2).log | cut -c1-240 || true
+	@! grep -q '^BENCH PASS' $(RELEASE_TESTS_BAD)/$(1)/$(2).log && grep -q -E '^BENCH FAIL|ERROR' $(RELEASE_TESTS_BAD)/$(1)/$(2).log \
+	    || { echo "$(1) on $(2): not refused"; exit 1; }
+	@echo "$(1) on $(2): fails, as it must"
+
+endef
+
 release-tests-bad:
+	$(call release_bad_patch,fault_plan_read_after_walk,long_idle)
 	$(call release_bad_case,ctrl_switch_late,ctrl_switch)
 	$(call release_bad_case,start_latency_late,long_idle)
 	$(call release_bad_case,start_latency_late,after_reset)
