@@ -262,9 +262,10 @@ This review read the requirements and the parts of the plan that release 1.3
 adds or rests on: the specification's sections Combiner, Clip indicator,
 Register bridge and resets, Reset distribution, Clocks and power, Spare cells
 and Metal-only change of release 1.3, and the interface's register table. The
-plan's netlist facts were taken as given, delays come from the kit's slow and
-fast Liberty and antenna rules from its technology LEF, and the fixes below are
-proposed to the plan, which does not carry them yet.
+plan's netlist facts were taken as given, and delays come from the kit's slow
+and fast Liberty and antenna rules from its technology LEF. The plan was then
+changed as the section Resolution below says, and the specification carries
+those fixes.
 
 .. list-table::
    :header-rows: 1
@@ -439,3 +440,71 @@ exactly 8), about 31 nets are routed again against a limit of 100, and the new
 free-running flip-flop adds about 0.01 mW. At the fast corner the read path
 from the flag into ``access_rdata[17]`` and the new scan link each have about
 0.2 ns before clock skew and uncertainty, which sign-off hold measures.
+
+Resolution
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - id
+     - change to the plan
+     - covered by
+   * - U1
+     - The slack target is read on the worst slack of each mode at each
+       corner, as sign-off reports it, never below zero, and the new endpoints
+       are listed with their own slack.
+     - runs/signoff-10.rst (45 items against release 1.2's), ``make
+       eco-paths``
+   * - U2
+     - The flag moved into the combiner, on the DAC registers' free-running
+       leaf, so the clamp no longer crosses 580 um; only the clearing write and
+       the read-back do, from registers with over 3 ns to spare.
+     - ``make eco-paths``: clamp to flag +0.692 ns at slow
+   * - U3
+     - Every net read has wires on Metal4 at most (``_00972_`` in place of
+       ``_00823_``, ``_01471_`` in place of ``held_wdata[17]``), the patch
+       refuses a touched net above Metal4, and nets that reach Metal5 are held
+       even at a touched pin. Nets that only gain a pin are routed again whole,
+       which the leaves' sign-off slack covers.
+     - ``make mask-diff`` (Via4 and Metal5 unchanged), runs/eco-2.rst
+   * - U4
+     - The register table now names the sample that keeps the flag set (the
+       sum formed at the end of the write's cycle, on the port two cycles
+       later). The bench derives the window of a read's cycle from the bridge's
+       handshake and compares bit 17 only where the model's flag is decided.
+     - bench runs dac_controls, idle, reset_sample, reset_fabric
+   * - U5
+     - The Clip indicator section states the gate's enable (any active lane,
+       then 15 cycles of drain).
+     - the RTL assertion ``sat_clamp |-> gate_enable``
+   * - U6
+     - The distance is given as measured, 520 um between the spare groups
+       used; section Reset distribution measures to the bridge.
+     - runs/eco-2.rst
+   * - U7
+     - No diode spare exists; the routed wires are judged by check_antennas
+       and the strict deck.
+     - sign-off antenna (runs/signoff-10.rst), ``make antenna-strict``
+   * - U8
+     - The reset leaf is named with its root, ``u_reset_sample.u_bypass``, the
+       sample reset that asserts asynchronously.
+     - equivalence (resets), bench run reset_sample
+   * - U9
+     - The read select is labelled as any ``STATUS`` access; like every
+       register, ``access_rdata`` loads on writes too, as the RTL does.
+     - sign-off equiv and rtl
+   * - U10
+     - Every target of the release is listed in the plan's last paragraph.
+     - README, runs/eco-2.rst
+   * - U11
+     - The hand-off lists 275 free and 13 used spares (``--expect-used 13``),
+       the scan tracer counts 31 spare flip-flops, and the chain on
+       ``scan_in[17]`` holds 1,821.
+     - ``make handoff``, ``make scan-shift-darwen_bem``
+   * - U12
+     - The top has no metal fill, only filler cells, which the change leaves
+       in place.
+     - ``make mask-diff`` (base layers unchanged), sign-off frozen
+       (base_layers)

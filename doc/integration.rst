@@ -8,6 +8,54 @@ team that places it. The function is in the *Darwen-BEM specification* and the
 ports and registers in the *Darwen-BEM interface*. Figures name the run that gave
 them, and the README says which runs are signed off.
 
+Release 1.3
+-----------
+
+Release 1.3 adds ``STATUS.SAT_SEEN`` (bit 17), a sticky flag that the composite
+stream has clipped at the DAC port (*Darwen-BEM interface*, section Registers).
+A ``STATUS`` write with bit 17 one clears it, and the sample reset clears it.
+Nothing else changes at the ports: a lockstep simulation of release 1.2's RTL
+against release 1.3's compares every output in every cycle of every bench run,
+bit 17 of ``STATUS`` reads aside (``make lockstep``).
+
+It is a metal-only change on release 1.2's final top. Only Metal1 to Metal4 and
+Via1 to Via3 differ from release 1.2's masks (``make mask-diff``). The base
+layers, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are release
+1.2's, and no cell was added, removed, moved or resized. A chip that has taken
+release 1.2's base layers takes release 1.3 by its Metal1 to Metal4 and Via1 to
+Via3 masks alone.
+
+.. list-table:: Views of release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - view
+     - release 1.3
+   * - ``bem_carrier`` LEF, timing models, netlist, parasitics and constraints
+     - release 1.0's files, with equal digests (``make check-views``)
+   * - ``darwen_bem.lef``
+     - byte for byte release 1.2's, which keeps release 1.0's size, pins and
+       pin shapes (``make check-lef``)
+   * - ``darwen_bem.gds``
+     - new in Metal1 to Metal4 and Via1 to Via3 only
+   * - ``darwen_bem.v``, ``darwen_bem_CORNER.spef``, ``darwen_bem_CORNER.lib``,
+       ``darwen_bem_CORNER_arrival.txt``, ``darwen_bem.MODE.sdc``
+     - new, from the changed layout
+   * - ``darwen_bem_spares.txt``
+     - written again: the 275 spare cells left, the 13 used ones gone
+   * - ``darwen_bem_spares_used.txt``
+     - new: the 13 spare cells that ``SAT_SEEN`` uses, with their nets
+
+The flag is ``spare_u_combiner_2_sdfrbp_1`` in the netlist. It is on the
+free-running branch of ``clk_sample`` and in the scan chain on ``scan_in[17]``,
+which now holds 1,821 flip-flops (1,820 before); the other 19 chains are
+unchanged. 31 spare flip-flops stay outside the chains with their clock tied.
+The spares left are 32 ``sg13g2_a21oi_1``, 30 ``sg13g2_buf_4``, 31
+``sg13g2_inv_2``, 29 ``sg13g2_mux2_1``, 29 ``sg13g2_nand2_1``, 29
+``sg13g2_nor2_1`` and 31 ``sg13g2_sdfrbp_1``, with their 64 tie cells.
+
+Timing at the ports, the partitions' boundaries and the top's sign-off slacks are
+within 0.005 ns of release 1.2's (runs/eco-2.rst, runs/signoff-10.rst).
+
 Release 1.2
 -----------
 
