@@ -51,3 +51,6 @@ release-2,1f3161b,all,signoff,0.538,0.0,0.050,0,0,,,"release 1.2 clean clone: ma
 ci-13,1f3161b,all,ci,,,,,,,,".ci/run on a fresh clone with an empty home: 64 passed, 0 failed, 18 min, largest process 2.3 GB"
 rebuild-1,253cd6e,all,signoff,0.014,0.0,0.050,0,0,,,"release 1.1 rebuilt in a lone clone: make eco-signoff exit 0 in 41 min after a 3 min layout, SIGNOFF PASS at both levels (lock not applicable), own checks passed"
 ci-14,b45a5a9,all,ci,,,,,,,,".ci/run on a fresh clone with an empty home: 64 passed, 0 failed, 19 min"
+rebuild-2,1f3161b,all,signoff,0.538,0.0,0.0745,0,0,579191,,"release 1.2 rebuilt in a lone clone: make signoff exit 0 in 58 min, 4.6 GB, SIGNOFF PASS at both levels (lock not applicable), own checks passed; layouts with main's base digests"
+eco-2,8c86dfe,darwen_bem,eco,0.540,0.0,0.086,0,0,579191,,"release 1.3 metal-only change: 13 spares, 31 touched nets and 12 moved neighbours routed with every other net held; flow slacks as release 1.2; mask diff 7 layers within Metal1-Metal4 and Via1-Via3; clamp path +0.692 ns at slow"
+signoff-10,b2458e0,darwen_bem,signoff,0.538,0.0,0.0745,0,0,579191,,"whole top sign-off in the working copy: 31 passed, levels failed on the partition's stale report; 0 cells changed, 43 nets rerouted, 43.86 mW, faults 17 of 17, mutants 30 and 19"
