@@ -54,3 +54,5 @@ ci-14,b45a5a9,all,ci,,,,,,,,".ci/run on a fresh clone with an empty home: 64 pas
 rebuild-2,1f3161b,all,signoff,0.538,0.0,0.0745,0,0,579191,,"release 1.2 rebuilt in a lone clone: make signoff exit 0 in 58 min, 4.6 GB, SIGNOFF PASS at both levels (lock not applicable), own checks passed; layouts with main's base digests"
 eco-2,8c86dfe,darwen_bem,eco,0.540,0.0,0.086,0,0,579191,,"release 1.3 metal-only change: 13 spares, 31 touched nets and 12 moved neighbours routed with every other net held; flow slacks as release 1.2; mask diff 7 layers within Metal1-Metal4 and Via1-Via3; clamp path +0.692 ns at slow"
 signoff-10,b2458e0,darwen_bem,signoff,0.538,0.0,0.0745,0,0,579191,,"whole top sign-off in the working copy: 31 passed, levels failed on the partition's stale report; 0 cells changed, 43 nets rerouted, 43.86 mW, faults 17 of 17, mutants 30 and 19"
+ci-15,62af886,all,ci,,,,,,,,".ci/run on a fresh clone with an empty home: 71 passed, 0 failed, 30 min, largest process 2.8 GB"
+release-3a,0dd6e1c,all,signoff,0.538,0.0,0.0745,0,0,579191,,"clean clone make signoff: partition SIGNOFF PASS, top failed only record (excepted_endpoints 4582 against the stale 4576); 61 min, 4.7 GB"

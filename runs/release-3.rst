@@ -1,0 +1,40 @@
+Release 1.3 on clean clones
+===========================
+
+Each run below started from a fresh clone of the commit named, with the lock
+beside it, in a folder of its own under ``/var/cache``.
+
+First clone: commit 0dd6e1c
+---------------------------
+
+``make signoff THREADS=4 SIGNOFF_JOBS_bem_carrier=8`` stopped after 61 minutes
+(largest process 4.7 GB) at the top's sign-off, on the record check alone:
+
+.. code-block:: text
+
+   SIGNOFF PASS bem_carrier: 31 passed; not applicable: frozen, rebuilt, levels
+   FAIL  record       20 of 21 items passed, 0 s
+           fail excepted_endpoints: 4582, recorded as 4576 (within 0.02)
+   SIGNOFF FAIL darwen_bem (not signed off): 32 passed; failed: record; not applicable: rebuilt
+
+The commit still held release 1.2's sign-off figures in ``runs/signoff.csv``. The
+change adds the flag's six timing endpoints under exceptions (4,576 to 4,582),
+and the working copy's ``--record`` run wrote the new figures only in commit
+62af886. Every other check of both levels passed, among them frozen, goals,
+faults (17 of 17), mutants, gate simulation, DRC and LVS. The make stopped at
+that failure, so the own checks did not run in this clone.
+
+CI: commit 62af886
+------------------
+
+``HOME=$(mktemp -d) CI=true THREADS=4 bash .ci/run`` on a fresh clone: 71
+passed, 0 failed, in 30 minutes, largest process 2.8 GB. It builds both levels
+to GDS, makes the metal-only change and runs its equivalence, new paths and mask
+diff with their bad cases, and runs the lockstep, the release tests and
+sign-off's bench, coverage and mutants at both levels.
+
+Second clone: commit c6259ee
+----------------------------
+
+Started at 19:43 with the same command, followed by ``signoff run --release`` at
+both levels.
