@@ -37,4 +37,12 @@ Second clone: commit c6259ee
 ----------------------------
 
 Started at 19:43 with the same command, followed by ``signoff run --release`` at
-both levels.
+both levels. Both levels' sign-off passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS bem_carrier: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS darwen_bem: 33 passed; not applicable: rebuilt
+
+The own checks and the ``--release`` runs were still running when this was
+written.
