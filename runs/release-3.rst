@@ -44,5 +44,39 @@ both levels. Both levels' sign-off passed:
    SIGNOFF PASS bem_carrier: 31 passed; not applicable: frozen, rebuilt, levels
    SIGNOFF PASS darwen_bem: 33 passed; not applicable: rebuilt
 
-The own checks and the ``--release`` runs were still running when this was
-written.
+``make signoff`` ended with exit 0 after 80 minutes; its largest process held
+4.6 GB. Every own check passed, each bad case failed as it must:
+
+- verify: lane latency, scan shift through all 20 chains of the top and the
+  partition's, reset from X, and power (top idle 6.271 mW, whole design 9.7%,
+  full load 182.47 mW against 184.3);
+- flat timing at three corners, in shift mode and with the kit's cell library,
+  with the same figures as the working copy (runs/eco-2.rst);
+- the strict antenna deck on the top's GDS: 0 markers (31 rules);
+- the hand-off with its abstract, model, LEF (byte for byte release 1.0's pins)
+  and view checks (the partition's ten views with release 1.0's digests);
+- bench faults, lockstep (12 of 12), release tests and their bad cases, the
+  plan-read fault among them;
+- reset trees, mask diff (7 layers, all within Metal1 to Metal4 and Via1 to
+  Via3), the change's equivalence and new paths.
+
+The final netlist it built equals the committed ``eco/darwen_bem_final.v.gz``.
+
+.. list-table:: Mutants of the clean clone's sign-off
+   :header-rows: 1
+
+   * - level
+     - all
+     - control
+     - survivors
+   * - ``bem_carrier``
+     - 28 of 30
+     - 19 of 20
+     - 24, 25 and 104, as in release 1.2 (runs/signoff-9.rst)
+   * - ``darwen_bem``
+     - 30 of 30
+     - 19 of 20
+     - 102, which the release tests catch (runs/signoff-10.rst)
+
+``signoff run signoff/bem_carrier.toml --release`` passed in 11 minutes. The
+top's ``--release`` run was still running when this was written.
