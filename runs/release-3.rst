@@ -78,5 +78,10 @@ The final netlist it built equals the committed ``eco/darwen_bem_final.v.gz``.
      - 19 of 20
      - 102, which the release tests catch (runs/signoff-10.rst)
 
-``signoff run signoff/bem_carrier.toml --release`` passed in 11 minutes. The
-top's ``--release`` run was still running when this was written.
+``signoff run --release`` then passed at both levels, each with its own
+``--out``: the partition in 11 minutes, the top in 28 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS bem_carrier: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS darwen_bem: 33 passed; not applicable: rebuilt

@@ -56,4 +56,4 @@ eco-2,8c86dfe,darwen_bem,eco,0.540,0.0,0.086,0,0,579191,,"release 1.3 metal-only
 signoff-10,b2458e0,darwen_bem,signoff,0.538,0.0,0.0745,0,0,579191,,"whole top sign-off in the working copy: 31 passed, levels failed on the partition's stale report; 0 cells changed, 43 nets rerouted, 43.86 mW, faults 17 of 17, mutants 30 and 19"
 ci-15,62af886,all,ci,,,,,,,,".ci/run on a fresh clone with an empty home: 71 passed, 0 failed, 30 min, largest process 2.8 GB"
 release-3a,0dd6e1c,all,signoff,0.538,0.0,0.0745,0,0,579191,,"clean clone make signoff: partition SIGNOFF PASS, top failed only record (excepted_endpoints 4582 against the stale 4576); 61 min, 4.7 GB"
-release-3,c6259ee,all,signoff,0.538,0.0,0.0745,0,0,579191,,"clean clone make signoff: exit 0 in 80 min, 4.6 GB, SIGNOFF PASS at both levels (31, 33 passed), own checks passed, strict antenna 0 markers; partition --release PASS in 11 min"
+release-3,c6259ee,all,signoff,0.538,0.0,0.0745,0,0,579191,,"clean clone make signoff: exit 0 in 80 min, 4.6 GB, SIGNOFF PASS at both levels (31, 33 passed), own checks passed, strict antenna 0 markers; partition --release PASS in 11 min, top --release PASS in 28 min"
