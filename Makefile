@@ -31,17 +31,17 @@ FINAL ?= final
 
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
-# Release 1.3 is a metal-only change on release 1.2's routed top, so the top's layout is built
-# from release 1.2's RTL, taken from its commit; the partition's RTL is the same in both.
-BASE_RELEASE := 1f3161b
-BASE_SRC := $(BUILD)/base_rtl
-layout_files = $(if $(filter darwen_bem,$(1)),$(addprefix $(BASE_SRC)/,$(call design_files,$(1))),$(call design_files,$(1)))
+# each level is laid out from its own RTL in rtl/
+layout_files = $(call design_files,$(1))
+
+# the top's final layout, which its own checks and sign-off read
+TOP_DIR := $(BUILD)/darwen_bem
+TOP_DONE := $(TOP_DIR)/stamps/$(lastword $(STAGES_darwen_bem)).done
 
 .DEFAULT_GOAL := all
 include tools/tools.mk
 include tools/verify.mk
 include tools/lockstep.mk
-include eco/eco.mk
 
 .PHONY: all macros synth layout check check-withdrawn check-withdrawn-bad check-eq-bad eq eq-final bench sim ci clean FORCE
 FORCE:
@@ -67,14 +67,15 @@ define synthesis_rules
 $(BUILD)/$(1)/stamps:
 	mkdir -p $$@
 
-$(BUILD)/$(1)/stamps/synth: FORCE $(BUILD)/macros/usable.txt $(if $(filter darwen_bem,$(1)),$(BASE_SRC)/files.txt) \
+$(BUILD)/$(1)/stamps/synth: FORCE $(BUILD)/macros/usable.txt \
     | $(BUILD)/$(1)/stamps
 	$$(file >$$@.recipe,$$(value synthesize) $(BLACKBOXES_$(1)) $$(SYNTH_VERSION))
 	@$$(STAMP) inputs $$@ --text "files: $$(call layout_files,$(1))" $$@.recipe $$(call layout_files,$(1)) \
-	    $$(SYNTH_SCRIPT) constraints/$(1).func.sdc $$(BUILD)/macros/slow.txt $$(BUILD)/macros/lef.txt $$(CELL_SLOW_LIB)
+	    $$(SYNTH_SCRIPT) constraints/$(1).synth.sdc constraints/$(1).func.sdc $$(BUILD)/macros/slow.txt \
+	    $$(BUILD)/macros/lef.txt $$(CELL_SLOW_LIB)
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth
-	$$(call synthesize,$(1),$(BLACKBOXES_$(1)),$(BUILD)/$(1),$$(call layout_files,$(1)),constraints/$(1).func.sdc)
+	$$(call synthesize,$(1),$(BLACKBOXES_$(1)),$(BUILD)/$(1),$$(call layout_files,$(1)),constraints/$(1).synth.sdc)
 
 synth-$(1): $(BUILD)/$(1)/synth.v
 
@@ -112,20 +113,6 @@ eq-final: $(foreach level,$(LEVELS),eq-final-$(level))
 
 check-eq-bad: $(BUILD)/macros/usable.txt
 	$(call equivalence_bad_case)
-
-# release 1.2's top RTL, written only where it differs from what is there
-$(BASE_SRC)/files.txt: FORCE
-	@mkdir -p $(BASE_SRC)
-	@part=$@.$$$$; git show $(BASE_RELEASE):designs/darwen_bem.json \
-	| $(PYTHON) -c 'import json, sys; print("\n".join(json.load(sys.stdin)["files"]))' > $$part; \
-	printf '%s\n' $(call design_files,darwen_bem) | cmp -s - $$part \
-	    || { rm -f $$part; echo "base: release $(BASE_RELEASE) lists other top files than designs/darwen_bem.json"; exit 1; }; \
-	while read -r file; do \
-	    mkdir -p $(BASE_SRC)/$$(dirname $$file); \
-	    git show $(BASE_RELEASE):$$file > $(BASE_SRC)/$$file.$$$$ || exit 1; \
-	    cmp -s $(BASE_SRC)/$$file.$$$$ $(BASE_SRC)/$$file && rm $(BASE_SRC)/$$file.$$$$ || mv $(BASE_SRC)/$$file.$$$$ $(BASE_SRC)/$$file; \
-	done < $$part; \
-	cmp -s $$part $@ && rm $$part || mv $$part $@
 
 # Layout. Each stage reads its own script and hooks, the scripts and settings that no stage is
 # named after, the constraints and the record of the stage before it; the first stage reads the
@@ -333,12 +320,12 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 # 14 GB a job, so it runs with fewer jobs.
 SIGNOFF_JOBS_darwen_bem ?= 4
 
-signoff: layout eco-layout
+signoff: layout
 	$(MAKE) signoff-bem_carrier
 	$(MAKE) signoff-darwen_bem
 	$(MAKE) verify flat-timing flat-timing-shift flat-timing-kit-lib antenna-strict antenna-strict-bad handoff \
 	    check-lef-bad check-views-bad bench-bad lockstep lockstep-bad release-tests release-tests-bad \
-	    reset-tree reset-tree-bad mask-diff mask-diff-bad eco-eq eco-eq-bad eco-paths eco-paths-bad
+	    reset-tree reset-tree-bad eq-final
 
 .PHONY: signoff
 
@@ -351,7 +338,7 @@ define bench_bad_case
 	@mkdir -p $(BENCH_BAD)/$(1)
 	sed -f tests/cases/$(1).sed rtl/bem_combiner.sv > $(BENCH_BAD)/$(1)/bem_combiner.sv
 	cmp -s rtl/bem_combiner.sv $(BENCH_BAD)/$(1)/bem_combiner.sv && { echo "$(1): the fault did not apply"; exit 1; } || true
-	$(call bench_run,$(BENCH_BAD)/$(1),$(patsubst rtl/bem_combiner.sv,$(BENCH_BAD)/$(1)/bem_combiner.sv,$(call design_files,darwen_bem)) $(call bench_field,files) $(addprefix -I ,$(call bench_field,inc)),$(bench_top),+test=dac_controls +period_ns=7.843,bench)
+	$(call bench_run,$(BENCH_BAD)/$(1),$(patsubst rtl/bem_combiner.sv,$(BENCH_BAD)/$(1)/bem_combiner.sv,$(call design_files,darwen_bem)) $(call bench_field,files) $(addprefix -I ,$(call bench_field,inc)),$(bench_top),+test=dac_controls +period_ns=7.142,bench)
 	grep -E 'BENCH (PASS|FAIL)' $(BENCH_BAD)/$(1)/bench.log | cut -c1-240 || tail -5 $(BENCH_BAD)/$(1)/bench.log
 	grep -q 'BENCH FAIL' $(BENCH_BAD)/$(1)/bench.log && ! grep -q 'BENCH PASS' $(BENCH_BAD)/$(1)/bench.log \
 	    || { echo "$(1): not refused"; exit 1; }
@@ -391,18 +378,8 @@ HANDOFF_CHECKS := $(CHECKS)/handoff
 HANDOFF_CORNERS := $(CORNERS_abstract)
 # spare cells of the top: nine at each of 32 points
 SPARE_CELLS := 288
-# of which release 1.3's SAT_SEEN uses
-SPARES_USED := 13
 SRAMS_USED := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-
-# Mask comparison of the metal-only change: release 1.2's top, merged as the hand-off merges
-# it, against the hand-off's merged GDS, layer by layer over the whole chip. Only Metal1 to
-# Metal4 and the vias between them may change, and no label on any other layer.
-MASK_DIFF := $(BUILD)/mask_diff
-MASK_BEFORE ?= $(MASK_DIFF)/release_1.2.gds
-MASK_AFTER ?= $(HANDOFF)/darwen_bem.gds
-MASK_ALLOW := Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3
 
 define merge_top
 	$(PYTHON_EXE) scripts/merge_gds.py --top $(1) \
@@ -410,30 +387,6 @@ define merge_top
 	    --lef $(LEVEL_DIR_bem_carrier)/bem_carrier.lef $(foreach m,$(SRAMS_USED),$(shell grep '/$(m).lef$$' $(BUILD)/macros/lef.txt)) \
 	    --out $(2)
 endef
-
-$(MASK_DIFF)/release_1.2.gds: $(BUILD)/darwen_bem/stamps/finish.done
-	@mkdir -p $(MASK_DIFF)
-	$(call merge_top,$(BUILD)/darwen_bem/$(FINAL).gds,$@)
-
-mask-diff: $(MASK_BEFORE)
-	@mkdir -p $(MASK_DIFF)
-	$(PYTHON_EXE) scripts/mask_diff.py --before $(MASK_BEFORE) --after $(MASK_AFTER) --top darwen_bem \
-	    --allow $(MASK_ALLOW) --layers $(LAYER_PROPERTIES) --report $(MASK_DIFF)/mask_diff.txt
-
-# The bad case: a copy of release 1.2's merged GDS with one Metal5 shape of the top moved by
-# 0.48 um. It must fail, naming Metal5.
-mask-diff-bad: $(MASK_BEFORE)
-	@mkdir -p $(MASK_DIFF)
-	$(PYTHON_EXE) tests/cases/mask_shape_moved.py $(MASK_BEFORE) $(MASK_DIFF)/bad_case.gds
-	status=0; $(PYTHON_EXE) scripts/mask_diff.py --before $(MASK_BEFORE) --after $(MASK_DIFF)/bad_case.gds --top darwen_bem \
-	    --allow $(MASK_ALLOW) --layers $(LAYER_PROPERTIES) --report $(MASK_DIFF)/bad_case.txt > $(MASK_DIFF)/bad_case.log 2>&1 \
-	    || status=$$?; \
-	cat $(MASK_DIFF)/bad_case.log; \
-	if [ $$status -eq 1 ] && grep -q '^mask_diff: FAIL, layer Metal5\.drawing (67/0) changed (area ' $(MASK_DIFF)/bad_case.log; \
-	then echo "mask-diff-bad: the bad case fails, as it must"; \
-	else echo "mask-diff-bad: the bad case was not refused (exit $$status)"; exit 1; fi
-
-.PHONY: mask-diff mask-diff-bad
 
 .PHONY: handoff handoff-arrival check-abstract check-abstract-bad model-timing model-timing-bad
 handoff: layout
@@ -447,7 +400,7 @@ handoff: layout
 	$(MAKE) -s $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level).$(mode).sdc))
 	$(MAKE) -s handoff-arrival
 	$(PYTHON) scripts/spare_cells.py --def $(LEVEL_DIR_darwen_bem)/$(FINAL).def --expect $(SPARE_CELLS) \
-	    --expect-used $(SPARES_USED) --out $(HANDOFF)/darwen_bem_spares.txt --used $(HANDOFF)/darwen_bem_spares_used.txt
+	    --expect-used 0 --out $(HANDOFF)/darwen_bem_spares.txt --used $(HANDOFF)/darwen_bem_spares_used.txt
 	$(MAKE) -s check-abstract model-timing check-lef
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --levels $(LEVELS) --corners $(HANDOFF_CORNERS) \
 	    --note "parasitics: the kit's extraction rules ($(notdir $(RCX_RULES))) give one corner; each level's SPEF is that extraction with the capacitance unit at 1.12 pF for slow (maximum RC), 1 pF for typ and 0.88 pF for fast (minimum RC), resistance nominal, as sign-off scales the same rules" \
@@ -497,15 +450,16 @@ check-abstract:
 	$(PYTHON) scripts/check_abstract.py --lef $(HANDOFF)/bem_carrier.lef --def $(LEVEL_DIR_bem_carrier)/$(FINAL).def \
 	    --macro bem_carrier
 
-# Frozen views of release 1.2: the top's outline and pins of release 1.1, its LEF pins of
-# release 1.0 and the partition's hand-off views of release 1.0, each against a committed
-# reference in signoff/frozen.
+# Frozen views: the top's outline and pins of release 1.1 and its LEF pins of release 1.0, and
+# the partition's outline, pins and LEF pins of release 1.0, each against a committed reference
+# in signoff/frozen.
 FROZEN := signoff/frozen
 FROZEN_START := $(FROZEN)/darwen_bem_1.1.def
+CARRIER_FROZEN_START := $(FROZEN)/bem_carrier_1.0.def
 LEF_PINS_REFERENCE := $(FROZEN)/darwen_bem_1.0_lef_pins.txt
-VIEWS_REFERENCE := $(FROZEN)/bem_carrier_1.0_views.txt
+CARRIER_PINS_REFERENCE := $(FROZEN)/bem_carrier_1.0_lef_pins.txt
 
-.PHONY: frozen-extract reference check-lef check-lef-bad check-views check-views-bad
+.PHONY: frozen-extract frozen-extract-bem_carrier reference check-lef check-lef-bad check-views check-views-bad
 
 # The start of sign-off's frozen check, from release 1.1's final top DEF (FROZEN_DEF), which
 # make eco-layout wrote at commit 253cd6e.
@@ -514,21 +468,33 @@ frozen-extract:
 	$(PYTHON) scripts/frozen_extract.py --def $(FROZEN_DEF) --release "1.1 (commit 253cd6e, make eco-layout)" \
 	    --out $(FROZEN_START)
 
-# Both release 1.0 references, from its top LEF (REFERENCE_LEF) and its hand-off manifest
-# (REFERENCE_MANIFEST). The LEF must have the digest of the manifest's darwen_bem.lef row.
-reference:
-	@test -n "$(REFERENCE_LEF)" -a -n "$(REFERENCE_MANIFEST)" \
-	    || { echo "reference: name release 1.0's files with REFERENCE_LEF= and REFERENCE_MANIFEST="; exit 1; }
-	listed=$$(awk '$$1 == "darwen_bem.lef" { print $$NF }' $(REFERENCE_MANIFEST)); \
-	actual=$$(sha256sum $(REFERENCE_LEF) | cut -d' ' -f1); \
+# The same for the partition, from release 1.0's final partition DEF (FROZEN_DEF), which a
+# build of release 1.3 (commit c6259ee) gives unchanged.
+frozen-extract-bem_carrier:
+	@test -n "$(FROZEN_DEF)" || { echo "frozen-extract-bem_carrier: name release 1.0's final partition DEF with FROZEN_DEF="; exit 1; }
+	$(PYTHON) scripts/frozen_extract.py --def $(FROZEN_DEF) --release "1.0 (commit ebfa6e8, rebuilt unchanged at commit c6259ee)" \
+	    --target frozen-extract-bem_carrier --out $(CARRIER_FROZEN_START)
+
+# $(1): level, $(2): its LEF, $(3): the reference to write. The LEF must have the digest of
+# the level's row in release 1.0's hand-off manifest.
+define lef_reference
+	listed=$$(awk '$$1 == "$(1).lef" { print $$NF }' $(REFERENCE_MANIFEST)); \
+	actual=$$(sha256sum $(2) | cut -d' ' -f1); \
 	if [ -z "$$listed" ] || [ "$$listed" != "$$actual" ]; then \
-	    echo "reference: $(REFERENCE_LEF) ($$actual) is not the darwen_bem.lef of $(REFERENCE_MANIFEST) ($${listed:-no row})"; exit 1; \
-	fi
+	    echo "reference: $(2) ($$actual) is not the $(1).lef of $(REFERENCE_MANIFEST) ($${listed:-no row})"; exit 1; \
+	fi; \
 	commit=$$(awk '$$1 == "commit" { print substr($$2, 1, 7) }' $(REFERENCE_MANIFEST)); \
-	$(PYTHON) scripts/check_lef_pins.py --lef $(REFERENCE_LEF) --macro darwen_bem \
-	    --release "1.0 (commit $$commit, the darwen_bem.lef row of its hand-off manifest)" --write $(LEF_PINS_REFERENCE)
-	$(PYTHON) scripts/compare_views.py --manifest $(REFERENCE_MANIFEST) --level bem_carrier --release 1.0 \
-	    --write $(VIEWS_REFERENCE)
+	$(PYTHON) scripts/check_lef_pins.py --lef $(2) --macro $(1) \
+	    --release "1.0 (commit $$commit, the $(1).lef row of its hand-off manifest)" --write $(3)
+endef
+
+# The release 1.0 LEF references, from its hand-off manifest (REFERENCE_MANIFEST) with the
+# top's LEF (REFERENCE_LEF), the partition's (REFERENCE_CARRIER_LEF) or both
+reference:
+	@test -n "$(REFERENCE_MANIFEST)" -a -n "$(REFERENCE_LEF)$(REFERENCE_CARRIER_LEF)" \
+	    || { echo "reference: name release 1.0's manifest with REFERENCE_MANIFEST= and its LEF with REFERENCE_LEF= or REFERENCE_CARRIER_LEF="; exit 1; }
+	$(if $(REFERENCE_LEF),$(call lef_reference,darwen_bem,$(REFERENCE_LEF),$(LEF_PINS_REFERENCE)))
+	$(if $(REFERENCE_CARRIER_LEF),$(call lef_reference,bem_carrier,$(REFERENCE_CARRIER_LEF),$(CARRIER_PINS_REFERENCE)))
 
 # The top's LEF abstract, after make handoff, against release 1.0's size, class and pins
 CHECK_LEF ?= $(HANDOFF)/darwen_bem.lef
@@ -559,27 +525,36 @@ check-lef-bad:
 	then echo "check-lef-bad: the missing LEF fails, as it must"; \
 	else echo "check-lef-bad: the missing LEF was not refused (exit $$status)"; exit 1; fi
 
-# The partition's ten hand-off views in a new manifest against release 1.0's digests
-VIEWS_MANIFEST ?= $(HANDOFF)/MANIFEST.txt
+# The partition's LEF abstract, after make handoff, against release 1.0's class, origin, size
+# and pins, which the top's floorplan places it by. Its other views are new in release 1.4.
+CHECK_CARRIER_LEF ?= $(HANDOFF)/bem_carrier.lef
 check-views:
-	$(PYTHON) scripts/compare_views.py --reference $(VIEWS_REFERENCE) --manifest $(VIEWS_MANIFEST) --exact 'bem_carrier*'
+	$(PYTHON) scripts/check_lef_pins.py --lef $(CHECK_CARRIER_LEF) --macro bem_carrier --reference $(CARRIER_PINS_REFERENCE)
 
-# The bad case: a copy of the manifest with the netlist's digest changed and one parasitics
-# row renamed, so that one view differs, one is missing and one is added. It must fail.
-VIEWS_BAD := $(HANDOFF_CHECKS)/views_bad
+# The bad cases: a copy of the partition's LEF one row taller, with one pin shape moved and one
+# pin renamed, and a LEF that is missing. Each must fail.
+CARRIER_LEF_BAD := $(HANDOFF_CHECKS)/carrier_lef_bad
 check-views-bad:
-	@mkdir -p $(VIEWS_BAD)
-	sed -f tests/cases/views_digest_changed.sed $(VIEWS_MANIFEST) > $(VIEWS_BAD)/MANIFEST.txt
-	cmp -s $(VIEWS_MANIFEST) $(VIEWS_BAD)/MANIFEST.txt && { echo "check-views-bad: the bad case did not apply"; exit 1; } || true
-	status=0; $(PYTHON) scripts/compare_views.py --reference $(VIEWS_REFERENCE) --manifest $(VIEWS_BAD)/MANIFEST.txt \
-	    --exact 'bem_carrier*' > $(VIEWS_BAD)/bad_case.log 2>&1 || status=$$?; \
-	cat $(VIEWS_BAD)/bad_case.log; \
-	for line in '^FAIL bem_carrier.v: differs from the reference' '^FAIL bem_carrier_typ.spef: missing from' \
-	    '^FAIL bem_carrier_nom.spef: not in the reference' '^compare_views: FAIL'; do \
-	    grep -q -- "$$line" $(VIEWS_BAD)/bad_case.log || { echo "check-views-bad: no line '$$line'"; exit 1; }; \
+	@mkdir -p $(CARRIER_LEF_BAD)
+	sed -f tests/cases/carrier_lef_pins_bad.sed $(CHECK_CARRIER_LEF) > $(CARRIER_LEF_BAD)/bem_carrier.lef
+	cmp -s $(CHECK_CARRIER_LEF) $(CARRIER_LEF_BAD)/bem_carrier.lef && { echo "check-views-bad: the bad case did not apply"; exit 1; } || true
+	status=0; $(PYTHON) scripts/check_lef_pins.py --lef $(CARRIER_LEF_BAD)/bem_carrier.lef --macro bem_carrier \
+	    --reference $(CARRIER_PINS_REFERENCE) > $(CARRIER_LEF_BAD)/bad_case.log 2>&1 || status=$$?; \
+	cat $(CARRIER_LEF_BAD)/bad_case.log; \
+	for line in 'FAIL bem_carrier size: was 1098.72 x 1316.7, is 1098.72 x 1320.48' \
+	    'FAIL bem_carrier pin desc_data\[0\]: shapes differ, was Metal3 1098 1035.62 1098.72 1035.82, is Metal3 1098 1036.04 ' \
+	    'FAIL bem_carrier pin scan_out\[3\]: missing from the LEF' 'FAIL bem_carrier pin scan_out\[4\]: not in the reference' \
+	    '^check_lef_pins: FAIL (4 differences)'; do \
+	    grep -q -- "$$line" $(CARRIER_LEF_BAD)/bad_case.log || { echo "check-views-bad: no line '$$line'"; exit 1; }; \
 	done; \
 	if [ $$status -eq 1 ]; then echo "check-views-bad: the bad case fails, as it must"; \
 	else echo "check-views-bad: the bad case was not refused (exit $$status)"; exit 1; fi
+	status=0; $(PYTHON) scripts/check_lef_pins.py --lef $(CARRIER_LEF_BAD)/missing/bem_carrier.lef --macro bem_carrier \
+	    --reference $(CARRIER_PINS_REFERENCE) > $(CARRIER_LEF_BAD)/missing.log 2>&1 || status=$$?; \
+	cat $(CARRIER_LEF_BAD)/missing.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL bem_carrier LEF: .*missing/bem_carrier.lef' $(CARRIER_LEF_BAD)/missing.log; \
+	then echo "check-views-bad: the missing LEF fails, as it must"; \
+	else echo "check-views-bad: the missing LEF was not refused (exit $$status)"; exit 1; fi
 
 # The bad case: an abstract that lacks a pin and leaves a keep-out past the outline uncovered.
 check-abstract-bad:
@@ -642,7 +617,7 @@ $(LANE_COST)/lanes_$(1)/synth.v: FORCE $(BUILD)/macros/usable.txt
 	mkdir -p $(LANE_COST)/lanes_$(1)
 	sed 's/localparam int LANES = [0-9]*;/localparam int LANES = $(1);/' rtl/bem_pkg.sv > $(LANE_COST)/lanes_$(1)/bem_pkg.sv
 	grep -q 'localparam int LANES = $(1);' $(LANE_COST)/lanes_$(1)/bem_pkg.sv
-	$$(call synthesize,bem_carrier,,$(LANE_COST)/lanes_$(1),$(LANE_COST)/lanes_$(1)/bem_pkg.sv $$(filter-out rtl/bem_pkg.sv,$$(call design_files,bem_carrier)),constraints/bem_carrier.func.sdc)
+	$$(call synthesize,bem_carrier,,$(LANE_COST)/lanes_$(1),$(LANE_COST)/lanes_$(1)/bem_pkg.sv $$(filter-out rtl/bem_pkg.sv,$$(call design_files,bem_carrier)),constraints/bem_carrier.synth.sdc)
 endef
 $(foreach lanes,$(LANE_COUNTS),$(eval $(call lane_cost_rules,$(lanes))))
 

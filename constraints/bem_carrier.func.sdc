@@ -1,7 +1,7 @@
 # Darwen-BEM carrier partition, functional mode
 
 # sample clock
-create_clock -name clk_sample -period 7.843 [get_ports clk_sample]
+create_clock -name clk_sample -period 7.142 [get_ports clk_sample]
 set_clock_uncertainty -setup 0.235 [get_clocks clk_sample]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_sample]
 
@@ -38,7 +38,7 @@ set sample_clock [at_mean_arrival clk_sample]
 #   output -max 1.4  = 1.2 channel wire and repeaters + 0.2 top register setup
 #   output -min 0.0  = the channel wire covers the top register's hold
 # The top times these paths against the partition's own timing view, which leaves
-# 7.843 - 0.235 - 1.7 = 5.9 ns inside the partition for an input and 6.2 ns for an output.
+# 7.142 - 0.235 - 1.7 = 5.2 ns inside the partition for an input and 5.5 ns for an output.
 set partition_inputs [get_ports {rst_sample_n time_next[*] desc_valid desc_lane[*] desc_word desc_data[*] wave_valid wave_write wave_lane[*] wave_addr[*] wave_wdata[*] scan_en test_mode scan_in[*]}]
 set partition_outputs [get_ports {wave_done wave_rdata[*] sum_i[*] sum_q[*] lane_active[*] late_pulse scan_out[*]}]
 

@@ -74,10 +74,10 @@ set_false_path -hold -from [get_ports {rst_sample_n rst_fabric_n}]
 
 # No chain crosses between the clocks, but the register bridge still does. It keeps its functional
 # bound of one sample period.
-set_max_delay 7.843 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_sample]
+set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_sample]
 # Held data are stable around the sampling edge, so there is no hold check across the crossing.
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_sample]
 # Bounded like the other direction: the acknowledge and read data into the fabric domain.
-set_max_delay 7.843 -ignore_clock_latency -from [get_clocks clk_sample] -to [get_clocks clk_fabric]
+set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk_sample] -to [get_clocks clk_fabric]
 # Held data again, with no hold check.
 set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks clk_fabric]

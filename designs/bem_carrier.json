@@ -18,8 +18,8 @@
   "clocks": [
     {
       "port": "clk_sample",
-      "period_ns": 7.843,
-      "target_ns": 7.843
+      "period_ns": 7.142,
+      "target_ns": 7.142
     }
   ],
   "reset": {

@@ -42,7 +42,7 @@ ci-eco-2,253cd6e,all,ci,,,,,,,,".ci/run on a fresh clone with an empty home: 72 
 top-layout-2,bad79bb,darwen_bem,route,0.540,0.0,0.086,0,0,579191,,"release 1.2 top: gates, frozen pins from release 1.1's DEF, planned reset trees, 288 spare cells; flow's own extraction; flat slow setup +0.410, fast hold +0.076"
 power-3,bad79bb,all,power,,,,,,,,"idle power, typical corner: top 13.93 to 6.26 mW, whole design 13.4% to 9.7% (bar 10%), full load 189.55 to 182.47 mW"
 reset-tree-1,bad79bb,darwen_bem,route,,,,,,,,"planned reset trees, fanout at most 8, largest root-to-sink delay 1.24 ns; flat raw reset bounds func +4.755, shift +2.082 ns at slow"
-flat-timing-5,bad79bb,darwen_bem,flat,0.410,0.0,0.076,,,,,"three corners, func: slow +0.410/+0.283, fast hold +0.076; kit cell library slow +0.069, fast hold +0.054; shift slow +2.082; skew 0.255 ns; insertion 2.294 to 2.549 ns; SRAM local skew at most 0.092 ns"
+flat-timing-5,bad79bb,darwen_bem,flat,0.410,0.0,0.076,,,,,"three corners, func: slow +0.410/+0.283, fast hold +0.076; kit cell library slow +0.069, fast hold +0.054; shift slow +2.082; skew 0.255 ns; insertion 2.294 to 2.549 ns; SRAM local skew at most 0.061 ns (u_carrier3, lane 0, bank 0), corrected from 0.092 ns to the logged figure"
 signoff-9,bad79bb,bem_carrier,signoff,0.526,0.0,0.050,0,0,580252,33284,"release 1.2 partition (release 1.0 layout, release 1.2 RTL): SIGNOFF PASS, 31 passed, record 19 of 19, faults 2 of 2; mutants 28 of 30, control 19 of 20; 18 min at -j 8"
 signoff-9,bad79bb,darwen_bem,signoff,0.538,0.0,0.075,0,0,579191,22995,"release 1.2 top: SIGNOFF FAIL, 31 passed, faults 6 of 7 (a release 1.1 fault patch of eco/rtl.patch, rewritten; --only faults then 7 of 7); shift +2.150; power 43.85 mW; mutants 30 of 30, control 19 of 20; 24 min at -j 4"
 rebuild-1,ebfa6e8,all,signoff,0.027,0.0,0.050,0,0,,,"release 1.0 rebuilt in a lone clone: make signoff exit 0 in 69 min, SIGNOFF PASS at both levels (lock not applicable), own checks passed, views equal to the references"

@@ -2,7 +2,7 @@
 """Write the part of a final DEF that a later release must keep, as the start of sign-off's
 frozen check: the header, die area, rows, fixed macros and the whole PINS section.
 
-  frozen_extract.py --def DEF --release TEXT --out FILE
+  frozen_extract.py --def DEF --release TEXT --out FILE [--target NAME]
 """
 
 import argparse
@@ -89,6 +89,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, type=Path)
     parser.add_argument("--release", required=True, help="the release whose layout the DEF is, as the header names it")
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--target", default="frozen-extract",
+                        help="the make target that remakes the file, as the header names it")
     args = parser.parse_args()
 
     try:
@@ -110,7 +112,7 @@ def main():
         f"# Frozen outline and pins of {header['DESIGN'].split()[1]}, release {args.release}",
         f"# Generated from {args.def_file} (sha256 {digest(args.def_file)}) by",
         f"#   {command}",
-        "# Do not edit. Remake it with make frozen-extract.",
+        f"# Do not edit. Remake it with make {args.target}.",
         header["VERSION"],
         header["DIVIDERCHAR"],
         header["BUSBITCHARS"],

@@ -107,7 +107,7 @@ read_verilog $wrapper_file
 link_design ${block}_wrapper
 
 # clocks and environment of the specification, functional mode
-create_clock -name clk_sample -period 7.843 [get_ports clk_sample]
+create_clock -name clk_sample -period 7.142 [get_ports clk_sample]
 set_clock_uncertainty -setup 0.235 [get_clocks clk_sample]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_sample]
 create_clock -name clk_fabric -period 16.0 [get_ports clk_fabric]

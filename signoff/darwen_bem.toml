@@ -3,49 +3,22 @@ design = "designs/darwen_bem.json"
 patience = 2
 
 [files]
-synth = "build/eco/darwen_bem/synth.v"
-def = "build/eco/darwen_bem/final.def"
-gds = "build/eco/darwen_bem/final.gds"
+synth = "build/darwen_bem/synth.v"
+def = "build/darwen_bem/final.def"
+gds = "build/darwen_bem/final.gds"
 
-# Release 1.3 is a metal-only change on release 1.2's final top, as make builds it from commit
-# 1f3161b's RTL (eco/eco.mk).
+# The outline, ports and pins of release 1.1, which the chip's floorplan places the block by,
+# from a committed extract of its final DEF (scripts/frozen_extract.py). Placement, clock tree
+# and netlist are new in the 140 MHz speed grade.
 [frozen]
-start = "build/darwen_bem/final.def"
-keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_u_combiner_2_sdfrbp_1"]
-reason = "the SAT_SEEN flip-flop, a spare whose clock was tied, joins the free-running leaf clknet_leaf_63_clk_sample as a new sink of the clock tree"
+start = "signoff/frozen/darwen_bem_1.1.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.4 lays the top out again for 140 MHz, so only the outline and the pins, which the chip's floorplan depends on, stay as release 1.1 had them"
 
-# Goals of the change, written from its plan before its first sign-off run: spare cells only,
-# the touched nets (31 in the plan) and the neighbours the router moves within 100, and release
-# 1.2's sign-off power (43.85 mW) with about 1% added. The area stays release 1.2's.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 100
-
+# Release 1.3's sign-off power (43.86 mW) scaled by 140 / 127.5, with 2% added
 [[goal]]
 figure = "power_mw"
-max = 44.3
-
-[[goal]]
-figure = "cell_area_um2"
-max = 581842
+max = 49.2
 
 # the hardened partition, from its own layout
 [[macro]]

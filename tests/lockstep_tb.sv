@@ -1,5 +1,4 @@
-// Release 1.2's top beside the design, on the project bench's stimulus, compared at every output
-// but STATUS.SAT_SEEN, which the bench compares with the model
+// Release 1.3's top beside the design, on the project bench's stimulus, compared at every output
 `timescale 1ns / 1ps
 
 module lockstep_tb;
@@ -16,7 +15,7 @@ module lockstep_tb;
 
   // The reference sees exactly the design's input pins, ahb_hready included, which the bench
   // ties to the design's own ahb_hreadyout.
-  ref12_darwen_bem reference (
+  ref13_darwen_bem reference (
     .clk_sample(bench.dut.clk_sample),
     .rst_sample_n(bench.dut.rst_sample_n),
     .clk_fabric(bench.dut.clk_fabric),
@@ -53,57 +52,49 @@ module lockstep_tb;
   longint sample_cycles;
   longint fabric_cycles;
   longint mismatches;
+  longint dac_mismatches;
   longint first_mismatch = -1;
+  int dac_offset = 0;
 
-  initial void'($value$plusargs("test=%s", run));
+  initial begin
+    void'($value$plusargs("test=%s", run));
+    void'($value$plusargs("dac_offset=%d", dac_offset));
+    if (dac_offset < 0) $fatal(1, "lockstep: DAC offset %0d is negative", dac_offset);
+  end
 
   function automatic void compare(string port, string clock, longint at, logic [31:0] observed, logic [31:0] expected);
     if (observed !== expected) begin
       mismatches++;
+      if (port.substr(0, 3) == "dac_") dac_mismatches++;
       if (first_mismatch < 0) first_mismatch = bench.cycle;
       if (mismatches <= SHOWN)
-        $error("lockstep: %s differs in %s cycle %0d at %0t: design %h, release 1.2 %h", port, clock, at, $time,
+        $error("lockstep: %s differs in %s cycle %0d at %0t: design %h, release 1.3 %h", port, clock, at, $time,
                observed, expected);
     end
   endfunction
 
+  // The reference's DAC words wait here for the design's, dac_offset sample cycles later. The
+  // design's first dac_offset words have no reference word, so they are not compared.
+  logic [32:0] reference_dac[$];
+  logic [32:0] expected_dac;
+
   // Both tops are sampled at the clock edge, before it updates them, so every value compared
   // has had the whole cycle to settle.
   always @(posedge bench.clk_sample) begin
-    compare("dac_i", "sample", sample_cycles, bench.dut.dac_i, dac_i);
-    compare("dac_q", "sample", sample_cycles, bench.dut.dac_q, dac_q);
-    compare("dac_valid", "sample", sample_cycles, bench.dut.dac_valid, dac_valid);
+    reference_dac.push_back({dac_valid, dac_q, dac_i});
+    if (reference_dac.size() > dac_offset) begin
+      expected_dac = reference_dac.pop_front();
+      compare("dac_i", "sample", sample_cycles, bench.dut.dac_i, expected_dac[15:0]);
+      compare("dac_q", "sample", sample_cycles, bench.dut.dac_q, expected_dac[31:16]);
+      compare("dac_valid", "sample", sample_cycles, bench.dut.dac_valid, expected_dac[32]);
+    end
     compare("corr_ready", "sample", sample_cycles, bench.dut.corr_ready, corr_ready);
     compare("scan_out", "sample", sample_cycles, bench.dut.scan_out, scan_out);
     sample_cycles++;
   end
 
-  // STATUS read in its data phase: bit 17 is new in release 1.3. The register block decodes
-  // the offset alone inside the register window, so every alias of 0x004 counts.
-  logic status_data = 1'b0;
-
-  always @(posedge bench.clk_fabric)
-    if (bench.dut.ahb_hready)
-      status_data <= bench.dut.ahb_hsel && bench.dut.ahb_htrans[1] && !bench.dut.ahb_hwrite
-                  && bench.dut.ahb_haddr[16:14] == 3'b000 && bench.dut.ahb_haddr[7:2] == 6'd1;
-
-  // The slave keeps a read's data on ahb_hrdata until the next read completes, so bit 17 stays
-  // masked after a STATUS read until then.
-  logic read_data = 1'b0;
-  logic status_held = 1'b0;
-  logic status_mask;
-
   always @(posedge bench.clk_fabric) begin
-    if (bench.dut.ahb_hready && read_data) status_held <= status_data;
-    if (bench.dut.ahb_hready)
-      read_data <= bench.dut.ahb_hsel && bench.dut.ahb_htrans[1] && !bench.dut.ahb_hwrite;
-  end
-
-  assign status_mask = status_data || (status_held && !(read_data && bench.dut.ahb_hreadyout));
-
-  always @(posedge bench.clk_fabric) begin
-    compare("ahb_hrdata", "fabric", fabric_cycles, bench.dut.ahb_hrdata & ~(32'(status_mask) << 17),
-            ahb_hrdata & ~(32'(status_mask) << 17));
+    compare("ahb_hrdata", "fabric", fabric_cycles, bench.dut.ahb_hrdata, ahb_hrdata);
     compare("ahb_hreadyout", "fabric", fabric_cycles, bench.dut.ahb_hreadyout, ahb_hreadyout);
     compare("ahb_hresp", "fabric", fabric_cycles, bench.dut.ahb_hresp, ahb_hresp);
     compare("scan_out", "fabric", fabric_cycles, bench.dut.scan_out, scan_out);
@@ -112,10 +103,10 @@ module lockstep_tb;
 
   final begin
     if (mismatches == 0 && sample_cycles > 0 && fabric_cycles > 0)
-      $display("LOCKSTEP PASS %s %0d cycles (%0d sample, %0d fabric)", run, sample_cycles + fabric_cycles,
-               sample_cycles, fabric_cycles);
+      $display("LOCKSTEP PASS %s %0d cycles (%0d sample, %0d fabric, DAC offset %0d)", run,
+               sample_cycles + fabric_cycles, sample_cycles, fabric_cycles, dac_offset);
     else
-      $display("LOCKSTEP FAIL %s %0d mismatches over %0d sample and %0d fabric cycles, the first at bench cycle %0d",
-               run, mismatches, sample_cycles, fabric_cycles, first_mismatch);
+      $display("LOCKSTEP FAIL %s %0d mismatches, %0d on the DAC stream, over %0d sample and %0d fabric cycles (DAC offset %0d), the first at bench cycle %0d",
+               run, mismatches, dac_mismatches, sample_cycles, fabric_cycles, dac_offset, first_mismatch);
   end
 endmodule

@@ -23,7 +23,7 @@ module automatic release_tb;
 
   // clocks and resets
 
-  real period_ns = 7.843;
+  real period_ns = 7.142;
   logic clk_sample = 0;
   logic clk_fabric = 0;
   logic rst_sample_n = 1;
@@ -283,7 +283,7 @@ module automatic release_tb;
   end
 
   initial begin
-    #(MAX_CYCLES * 7.843);
+    #(MAX_CYCLES * 7.142);
     $display("BENCH FAIL watchdog after %0d sample cycles in %s", cycle, test_name);
     $finish;
   end
