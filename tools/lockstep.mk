@@ -1,11 +1,15 @@
-# Release 1.2's top in lockstep with the RTL in rtl/, and the release tests, included by the Makefile
+# Release 1.3's top in lockstep with the RTL in rtl/, and the release tests, included by the Makefile
 
 LOCKSTEP := $(BUILD)/lockstep
-LOCKSTEP_RELEASE ?= 1f3161b
-LOCKSTEP_PREFIX := ref12_
-LOCKSTEP_PERIOD_NS := 7.843
+LOCKSTEP_RELEASE ?= c6259ee
+LOCKSTEP_PREFIX := ref13_
+LOCKSTEP_PERIOD_NS := 7.142
 
-# release 1.2's sources
+# The design may deliver the DAC stream (dac_i, dac_q, dac_valid) this many sample cycles
+# after the reference. Every other output is still compared in every cycle.
+LOCKSTEP_DAC_OFFSET ?= 0
+
+# release 1.3's sources
 
 # Every file of the release's top is taken from its commit, and every module and package that
 # those files declare gets the prefix, so that both tops and both copies of the partition
@@ -45,6 +49,9 @@ lockstep_plusargs = $(shell $(PYTHON) -c 'import json, re, sys; \
 lockstep_files = $(1) $$(cat $(LOCKSTEP)/ref/files.txt) $(call bench_field,files) $(addprefix -I ,$(call bench_field,inc)) \
     tests/lockstep_tb.sv
 
+# plusargs of bench run $(1) with DAC offset $(2)
+lockstep_args = $(call lockstep_plusargs,$(1)) +period_ns=$(LOCKSTEP_PERIOD_NS) +dac_offset=$(2)
+
 # Verdict of the lockstep logs in folder $(1) for runs $(2): each must hold the bench's own
 # BENCH PASS and a LOCKSTEP PASS over a nonzero number of cycles.
 define lockstep_verdict
@@ -66,9 +73,9 @@ endef
 
 $(LOCKSTEP)/runs/%.log: $(LOCKSTEP)/ref/files.txt FORCE
 	@test -n "$(call lockstep_plusargs,$*)" || { echo "lockstep: no bench run named $*"; exit 1; }
-	$(call bench_run,$(LOCKSTEP)/runs,$(call lockstep_files,$(call design_files,darwen_bem)),lockstep_tb,$(call lockstep_plusargs,$*) +period_ns=$(LOCKSTEP_PERIOD_NS),$*)
+	$(call bench_run,$(LOCKSTEP)/runs,$(call lockstep_files,$(call design_files,darwen_bem)),lockstep_tb,$(call lockstep_args,$*,$(LOCKSTEP_DAC_OFFSET)),$*)
 
-.PHONY: lockstep lockstep-bad
+.PHONY: lockstep lockstep-bad lockstep-offset-bad
 lockstep: $(foreach run,$(lockstep_run_names),$(LOCKSTEP)/runs/$(run).log)
 	@names="$(lockstep_run_names)"; set -- $$names; \
 	[ $$# -eq $(lockstep_run_count) ] && [ $$(printf '%s\n' $$names | sort -u | wc -l) -eq $(lockstep_run_count) ] \
@@ -76,19 +83,33 @@ lockstep: $(foreach run,$(lockstep_run_names),$(LOCKSTEP)/runs/$(run).log)
 	@$(call lockstep_verdict,$(LOCKSTEP)/runs,$(lockstep_run_names))
 	@echo "lockstep: all $(lockstep_run_count) runs pass"
 
-# Bad case: the port's negation of Q at -32768 wraps instead of saturating. Only dac_controls
-# drives Q to -32768 with INVERT_Q set, so that run is the one that must fail.
+# Bad cases. In the first, the port's negation of Q at -32768 wraps instead of saturating.
+# Only dac_controls drives Q to -32768 with INVERT_Q set, so that run is the one that must fail.
 LOCKSTEP_BAD := $(LOCKSTEP)/bad
 LOCKSTEP_BAD_RUN := test_dac_controls
-lockstep-bad: $(LOCKSTEP)/ref/files.txt
+lockstep-bad: $(LOCKSTEP)/ref/files.txt lockstep-offset-bad
 	@mkdir -p $(LOCKSTEP_BAD)
 	sed -f tests/cases/lockstep_invert_wraps.sed rtl/bem_combiner.sv > $(LOCKSTEP_BAD)/bem_combiner.sv
 	cmp -s rtl/bem_combiner.sv $(LOCKSTEP_BAD)/bem_combiner.sv && { echo "lockstep bad case: the fault did not apply"; exit 1; } || true
-	$(call bench_run,$(LOCKSTEP_BAD),$(call lockstep_files,$(patsubst rtl/bem_combiner.sv,$(LOCKSTEP_BAD)/bem_combiner.sv,$(call design_files,darwen_bem))),lockstep_tb,$(call lockstep_plusargs,$(LOCKSTEP_BAD_RUN)) +period_ns=$(LOCKSTEP_PERIOD_NS),$(LOCKSTEP_BAD_RUN))
+	$(call bench_run,$(LOCKSTEP_BAD),$(call lockstep_files,$(patsubst rtl/bem_combiner.sv,$(LOCKSTEP_BAD)/bem_combiner.sv,$(call design_files,darwen_bem))),lockstep_tb,$(call lockstep_args,$(LOCKSTEP_BAD_RUN),$(LOCKSTEP_DAC_OFFSET)),$(LOCKSTEP_BAD_RUN))
 	@status=0; $(call lockstep_verdict,$(LOCKSTEP_BAD),$(LOCKSTEP_BAD_RUN)) || status=$$?; \
 	grep -q '^LOCKSTEP FAIL' $(LOCKSTEP_BAD)/$(LOCKSTEP_BAD_RUN).log && [ $$status -ne 0 ] \
 	    || { echo "lockstep bad case: not refused"; exit 1; }
 	@echo "lockstep bad case: fails, as it must"
+
+# In the second, rtl/ runs unchanged with the DAC offset one cycle more than the design's. The
+# bench must pass and every mismatch must be on the DAC stream, which shows that the offset
+# reaches the DAC ports and no other.
+LOCKSTEP_OFFSET_BAD := $(LOCKSTEP)/offset_bad
+LOCKSTEP_OFFSET_BAD_RUN := test_dac_controls
+lockstep-offset-bad: $(LOCKSTEP)/ref/files.txt
+	$(call bench_run,$(LOCKSTEP_OFFSET_BAD),$(call lockstep_files,$(call design_files,darwen_bem)),lockstep_tb,$(call lockstep_args,$(LOCKSTEP_OFFSET_BAD_RUN),$(shell echo $$(($(LOCKSTEP_DAC_OFFSET) + 1)))),$(LOCKSTEP_OFFSET_BAD_RUN))
+	@log=$(LOCKSTEP_OFFSET_BAD)/$(LOCKSTEP_OFFSET_BAD_RUN).log; \
+	grep -E '^(BENCH|LOCKSTEP) (PASS|FAIL)' $$log | cut -c1-240 || tail -12 $$log; \
+	grep -m3 -E 'lockstep: .* differs' $$log | cut -c1-240 || true; \
+	grep -q '^BENCH PASS' $$log && grep -qE '^LOCKSTEP FAIL .* ([1-9][0-9]*) mismatches, \1 on the DAC stream' $$log \
+	    || { echo "lockstep offset bad case: not refused on the DAC stream alone"; exit 1; }
+	@echo "lockstep offset bad case: fails, as it must"
 
 # Directed release tests, each its own run of tests/release_tb.sv
 

@@ -103,7 +103,7 @@ $(POWER)/%.activity: FORCE
 	    || { tail -20 $(POWER)/$*.log; exit 1; }
 	grep -q 'BENCH PASS' $(POWER)/$*.log || { tail -20 $(POWER)/$*.log; echo "power run $*: no BENCH PASS"; exit 1; }
 	grep -q 'activity window closes' $(POWER)/$*.log || { echo "power run $*: the activity window did not close"; exit 1; }
-	$(PYTHON) scripts/vcd_activity.py $(POWER)/$*.vcd --period-ns 7.843 \
+	$(PYTHON) scripts/vcd_activity.py $(POWER)/$*.vcd --period-ns 7.142 \
 	    --scope $(POWER_SCOPE) --out $(POWER)/$*.darwen_bem.activity \
 	    $(foreach part,$(POWER_PARTITIONS),--scope $(POWER_SCOPE).$(part) --out $(POWER)/$*.$(part).activity)
 	printf '%s\n' $(POWER)/$*.darwen_bem.activity $(foreach part,$(POWER_PARTITIONS),$(POWER)/$*.$(part).activity) > $@
@@ -174,7 +174,7 @@ carrier-bench-bad:
 	cmp -s rtl/bem_carrier.sv $(CARRIER_BAD)/bem_carrier.sv && { echo "carrier bench bad case: patch did not apply"; exit 1; } || true
 	printf '%s\n' model/bem_model_pkg.sv $(patsubst rtl/bem_carrier.sv,$(CARRIER_BAD)/bem_carrier.sv,$(call design_files,bem_carrier)) \
 	    tests/carrier_tb.sv $(SIM_CELLS) > $(CARRIER_BAD)/bench.f
-	$(POPPY) sim -f $(CARRIER_BAD)/bench.f --top carrier_tb --seed $(VERIFY_SEED) +test=lane_range +period_ns=7.843 \
+	$(POPPY) sim -f $(CARRIER_BAD)/bench.f --top carrier_tb --seed $(VERIFY_SEED) +test=lane_range +period_ns=7.142 \
 	    > $(CARRIER_BAD)/bench.log 2>&1 || true
 	grep -E 'BENCH' $(CARRIER_BAD)/bench.log || tail -20 $(CARRIER_BAD)/bench.log
 	grep -q 'BENCH FAIL' $(CARRIER_BAD)/bench.log && ! grep -q 'BENCH PASS' $(CARRIER_BAD)/bench.log \
