@@ -2,7 +2,7 @@ Darwen-BEM specification
 ========================
 
 Darwen-BEM plays up to eight terminals' TDMA return-link bursts at once into one
-composite baseband stream at 127.5 MS/s. Each burst has its own delay, Doppler
+composite baseband stream at 140 MS/s. Each burst has its own delay, Doppler
 frequency and rate, clock drift and power, and the emulator follows the hub's
 closed-loop timing and power corrections. The block sits in the hub tester's
 baseband ASIC and is built on IHP SG13G2 as one top level (``darwen_bem``) and
@@ -44,7 +44,7 @@ combiner adds the four carriers and drives the DAC stream.
    * - item
      - value
    * - sample clock ``clk_sample``
-     - 127.5 MHz (7.843 ns)
+     - 140 MHz (7.142 ns); 127.5 MHz (7.843 ns) up to release 1.3
    * - fabric clock ``clk_fabric``
      - 62.5 MHz (16 ns), asynchronous to ``clk_sample``
    * - carriers, lanes per carrier
@@ -639,7 +639,7 @@ synchronizer straight from the first one's output, ahead of the tree, and its
 own loads are reached through an inverter that synthesis builds, so that
 inverter's net gets a tree as well. Later repair leaves the trees alone.
 
-The raw reset ports are bounded by 7.843 ns in ``func`` and 10 ns in ``shift``,
+The raw reset ports are bounded by 7.142 ns in ``func`` and 10 ns in ``shift``,
 where every reset pin follows its port. From release 1.2 each bound keeps at
 least 2.0 ns of slack in both modes at the slow corner, which flat timing
 checks.
@@ -655,7 +655,7 @@ Clocks and power
      - ``shift`` period
      - uncertainty, hold and setup
    * - ``clk_sample``
-     - 7.843 ns
+     - 7.142 ns
      - 40 ns
      - 0.05 and 0.235 ns
    * - ``clk_fabric``
@@ -721,7 +721,8 @@ The sample-clock budget from ``clk_sample`` to any sink is 5.1 ns at the slow
 corner, about 2.5 ns at the top and 2.3 ns inside a partition, and the skew over
 every sample-clock sink of both levels, measured flat, is at most 0.7 ns. Each
 SRAM's clock pin and its output registers hang under one parent buffer, with at
-most 0.2 ns of skew among them.
+most 0.2 ns of skew among them. At the 512x32 macros the registers are clocked
+0.12 ns after the macro on purpose (section Timing at 140 MHz).
 
 In layout 3 the partition's tree took 1.6 to 1.7 ns and met the partition's
 clock pin 0.66 to 0.69 ns after ``clk_sample``, so flat insertion delay was 2.14
@@ -729,8 +730,58 @@ to 2.40 ns and skew over every sample-clock sink 0.263 ns (runs/layout-3.rst).
 
 Port budgets count from the mean clock arrival at the port registers. With the
 DAC output budget of 3.5 ns the DAC register's clock-to-output and wire must fit
-in 7.843 - 3.5 - 0.235 = 4.1 ns after that arrival, and ``corr_ready`` in
-3.7 ns. The port registers are placed at their die edge.
+in 7.142 - 3.5 - 0.235 = 3.4 ns after that arrival, and ``corr_ready`` in
+3.0 ns. The port registers are placed at their die edge.
+
+Timing at 140 MHz
+-----------------
+
+Release 1.4 runs the same RTL at 7.142 ns. The survey of release 1.3's RTL at
+the new period (runs/survey-1.rst) found two causes of misses, and both are
+fixed where they arise, so the cycle behaviour, the start latency of 24 cycles
+and the fetch latency of 3 cycles stay as they were. No multicycle or false path
+is added inside ``clk_sample``.
+
+.. list-table:: Path classes over budget at 7.142 ns (slow corner, placed)
+   :header-rows: 1
+
+   * - class
+     - survey slack, platform and kit libraries
+     - cause
+     - fix
+     - expected gain
+   * - partition bank read (128 endpoints), top plan RAM read (32)
+     - -0.158 and -0.159 ns, -0.149 and -0.150 ns
+     - the 512x32 macro's clock-to-output of 6.4 to 6.55 ns, 6.73 ns derated,
+       against 6.57 ns left by the period, uncertainty and a scan flip-flop's
+       setup of 0.33 ns; no logic is in front of the register
+     - the output registers are clocked 0.12 ns after the macro, and they are
+       the scan flip-flop with the shortest setup (``sg13g2_sdfbbp_1``, 0.21 ns)
+     - about +0.11 ns from the skew after derates and +0.11 ns from the setup
+   * - Farrow multiplies, mixer, gain, descriptor queue
+     - +0.298 to +0.091 ns, and -0.049 to +0.125 ns with the kit library
+     - synthesis builds each multiply and adder just fast enough for the
+       period by its own estimate; the kit's later library is about 0.3 ns
+       slower on these paths, and layout departs from the estimate
+     - synthesis builds the sample clock's logic 0.54 ns inside the period
+       (0.775 ns of setup uncertainty in its constraints only)
+     - +0.2 to +0.3 ns on the multiplies with no area cost at placement
+
+The skew at a bank's read port is bounded by the local skew limit of 0.2 ns at
+each SRAM, so 0.12 ns leaves about 0.05 ns for the tree's own spread. It moves
+0.12 ns from the next stage, the bank select into the window, which has more
+than 4 ns of slack. Hold into the registers gains, since the macro's data
+changes after its own clock. The faster flip-flop has the same footprint as
+the plain scan flip-flop, and its set pin is tied off by the same tie cell as
+its reset, which these registers do not use. The tree builder builds the skew
+from a clock latency that the clock tree stage sets on the registers' clock
+pins before the tree is built.
+
+The margin in synthesis was chosen from the survey: the kit's library cost
+0.34 ns on release 1.3's worst Farrow path, and the placed slack fell by up to
+0.2 ns more than synthesis had estimated. A margin that built the logic for
+6.2 ns gave less at placement than one for 6.6 ns, so the margin is kept at
+0.54 ns.
 
 Test
 ----
@@ -777,8 +828,8 @@ found in a netlist or GDS.
 Every macro is clocked by ``clk_sample``, ``A_DLY`` is tied to 1, the BIST
 ports are tied off and the bit masks are all ones. Each bank's output is
 registered right at its pins, with no logic in front, because the 512x32 read
-(6.4 to 6.7 ns at the slow corner) leaves about 0.5 ns of the period. The bank
-select follows one cycle later.
+(6.4 to 6.7 ns at the slow corner) takes most of the period. The bank select
+follows one cycle later.
 
 Floorplan
 ---------

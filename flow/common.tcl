@@ -68,6 +68,8 @@ set ::flow(hold_margin) 0.1
 set ::flow(hold_setup_margin) 0.0
 set ::flow(sram_hold_margin) 0.1
 set ::flow(sram_clock_pin) A_CLK
+set ::flow(sram_read_skew) 0.12
+set ::flow(cts_latency_as_skew) 0
 set ::flow(cts_cluster_size) 8
 set ::flow(cts_cluster_diameter) 60
 set ::flow(cts_buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -83,6 +85,8 @@ set ::flow(scan_map) {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set ::flow(scan_enable) scan_en
+set ::flow(fast_capture) {}
+set ::flow(fast_capture_master) sg13g2_sdfbbp_1
 set ::flow(scan_chains) {}
 set ::flow(sync_first_stages) {}
 set ::flow(abstract_corners) {slow typ fast}
@@ -611,6 +615,16 @@ proc max_fanout_of {port} {
     set largest [expr {max($largest, $loads)}]
   }
   return "$largest/$sinks"
+}
+
+# Useful skew at an SRAM's read port. The macro's read takes most of the
+# period, so its output registers are clocked sram_read_skew later than the
+# macro, within the local skew limit (sram_skew). The tree builder builds the
+# latency as skew.
+proc delay_register_clocks {registers} {
+  set_clock_latency $::flow(sram_read_skew) [get_pins $registers]
+  set ::flow(cts_latency_as_skew) 1
+  return [llength $registers]
 }
 
 proc pin_clock_arrival {pin} {

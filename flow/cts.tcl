@@ -9,6 +9,9 @@ set cts_options [list -sink_clustering_size $::flow(cts_cluster_size) \
 if {$::flow(cts_max_skew) ne ""} {
   lappend cts_options -max_skew $::flow(cts_max_skew)
 }
+if {$::flow(cts_latency_as_skew)} {
+  lappend cts_options -latency_as_skew
+}
 clock_tree_synthesis {*}$cts_options
 
 # The port budgets follow the tree, so the constraints are read again now.

@@ -28,6 +28,12 @@ foreach {plain scan} $::flow(scan_map) {
   dict set scan_masters $plain $master
 }
 
+# Registers at an SRAM's read port take the scan flop with the shortest setup time. Its set
+# pin is tied off by the same tie cell as its reset pin, so only registers without a reset
+# qualify.
+set fast_master [$db findMaster $::flow(fast_capture_master)]
+set fast_replaced 0
+
 set replaced 0
 set unmapped {}
 foreach inst [$block getInsts] {
@@ -48,8 +54,26 @@ foreach inst [$block getInsts] {
       lappend links [[$iterm getMTerm] getName] $net
     }
   }
+  set master [dict get $scan_masters $old_name]
+  set fast 0
+  foreach pattern $::flow(fast_capture) {
+    if {[string match $pattern [string map {\\ ""} $name]]} {
+      set fast 1
+    }
+  }
+  if {$fast} {
+    set reset_driver [lindex [lmap iterm [[dict get $links RESET_B] getITerms] {
+      expr {[$iterm isOutputSignal] ? [[$iterm getInst] getMaster] : [continue]}
+    }] 0]
+    if {$reset_driver eq "" || [$reset_driver getName] ne [lindex $::flow(tie_cells) 0]} {
+      error "scan_replace: $name has a reset, so it can't take $::flow(fast_capture_master)"
+    }
+    set master $fast_master
+    lappend links SET_B [dict get $links RESET_B]
+    incr fast_replaced
+  }
   odb::dbInst_destroy $inst
-  set inst [odb::dbInst_create $block [dict get $scan_masters $old_name] $name]
+  set inst [odb::dbInst_create $block $master $name]
   foreach {pin net} $links {
     [$inst findITerm $pin] connect $net
   }
@@ -57,7 +81,10 @@ foreach inst [$block getInsts] {
   incr replaced
 }
 
-puts "scan_replace: $replaced flops replaced by scan flops"
+puts "scan_replace: $replaced flops replaced by scan flops, $fast_replaced of them by $::flow(fast_capture_master)"
+if {[llength $::flow(fast_capture)] && !$fast_replaced} {
+  error "scan_replace: no register matches $::flow(fast_capture)"
+}
 if {[dict size $unmapped]} {
   error "scan_replace: flops without a scan twin: $unmapped"
 }

@@ -80,6 +80,17 @@ proc cts_setup {} {
       set buffer [insert_buffer -buffer_cell $::flow(sram_clock_buffer) \
         -load_pins [dict values $loads] -buffer_name ${name}_clock -net_name ${name}_clock]
       set_dont_touch $buffer
+      if {$master eq $::flow(bank_master)} {
+        set direct {}
+        foreach pin [dict values $loads] {
+          if {[get_property [get_cells -of_objects $pin] ref_name] ne $master
+              && [get_property $pin lib_pin_name] eq "CLK"} {
+            lappend direct $pin
+          }
+        }
+        delay_register_clocks $direct
+        puts "$sram: [llength $direct] output registers clocked $::flow(sram_read_skew) ns after the macro"
+      }
       dict set ::sram_groups $sram [concat [list $sram/A_CLK] [lmap pin $registers {get_full_name $pin}]]
       puts "$sram: clock pin and [llength $registers] output registers ([expr {[dict size $loads] - 1}] clock loads) under [get_full_name $buffer]"
     }

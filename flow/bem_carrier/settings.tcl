@@ -57,6 +57,9 @@ set ::flow(scan_chains) {
   {clk_sample scan_in[3] scan_out[3]}
 }
 set ::flow(sync_first_stages) {*sync*}
+# The banks' output registers take the scan flop with the shortest setup, since the bank read
+# leaves them about 0.2 ns at the slow corner (specification, section Timing at 140 MHz).
+set ::flow(fast_capture) {*u_wave_fetch.bank_word*}
 
 # Placement and repair
 set ::flow(place_density) 0.80

@@ -79,3 +79,26 @@ proc cts_figures {} {
     carrier_clock_pin_ns [format "%.3f-%.3f" [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]] \
     top_register_latency_ns [format "%.3f-%.3f" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]]
 }
+
+# The plan RAM's clock pin and its output registers share one buffer, kept
+# through the tree, with the registers clocked after the macro.
+proc cts_setup {} {
+  foreach inst [instances_of $::top(plan_sram)] {
+    set sram [$inst getName]
+    set clock_net [get_full_name [get_nets -of_objects [get_pins $sram/A_CLK]]]
+    set registers {}
+    foreach pin [top_sram_registers $sram] {
+      if {[get_full_name [get_nets -of_objects [get_pins $pin]]] eq $clock_net} {
+        lappend registers $pin
+      } else {
+        puts "WARNING: $pin is clocked from outside the clock net of $sram"
+      }
+    }
+    set name [string map {\\ "" [ _ ] _ . _} $sram]
+    set buffer [insert_buffer -buffer_cell $::top(sram_clock_buffer) \
+      -load_pins [get_pins [concat [list $sram/A_CLK] $registers]] -buffer_name ${name}_clock -net_name ${name}_clock]
+    set_dont_touch $buffer
+    delay_register_clocks $registers
+    puts "$sram: [llength $registers] output registers clocked $::flow(sram_read_skew) ns after the macro"
+  }
+}

@@ -120,6 +120,9 @@ set ::flow(scan_chains) {
   {clk_fabric scan_in[19] scan_out[19]}
 }
 set ::flow(sync_first_stages) {*sync* u_reset_sample.stages* u_reset_fabric.stages*}
+# The plan RAM's output registers take the scan flop with the shortest setup, as the
+# partition's bank registers do.
+set ::flow(fast_capture) {u_scheduler.plan_data_q*}
 
 # Placement and repair
 set ::flow(place_density) 0.72
@@ -165,3 +168,4 @@ set ::flow(hold_setup_margin) 0.2
 set ::flow(cts_cluster_size) 8
 set ::flow(cts_buffer_distance) 100
 set ::flow(cts_max_skew) 0.15
+set ::top(sram_clock_buffer) sg13g2_buf_8
