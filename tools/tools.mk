@@ -11,6 +11,7 @@ LAYOUT_VERSION := $(shell $(LAYPNR) --version 2>/dev/null | head -1)
 EQUIV_VERSION := $(shell $(EQCHECK) --version 2>/dev/null | head -1)
 
 SYNTH_SCRIPT := tools/synth.tcl
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 EQUIV_FILES := tools/eqcheck.yaml.in tools/remove_ports.py
 EQUIV_BUDGET_S ?= 3600
 CELL_SLOW_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -32,7 +33,7 @@ define layout_stage
 	touch $(BUILD)/$(1)/stamps/$(2).start
 	for corner in $(or $(CORNERS_$(2)),all); do \
 	    log=$(BUILD)/$(1)/$(2)$$([ $$corner = all ] || echo _$$corner).log; \
-	    CORNER=$$([ $$corner = all ] || echo $$corner) DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
+	    CORNER=$$([ $$corner = all ] || echo $$corner) DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) TOOL_HOOKS=$(LAYOUT_HOOKS) \
 	        NETLIST=$(BUILD)/$(1)/synth.v SDC_FILE=constraints/$(1).func.sdc PYTHON_EXE=$(PYTHON_EXE) \
 	        $(LAYPNR) -exit -no_init -threads $(THREADS) -log $$log flow/$(2).tcl > /dev/null \
 	        || { tail -30 $$log; exit 1; }; \
@@ -43,7 +44,7 @@ endef
 # a layout script $(3) of level $(1) in folder $(2), logged to $(4), with the further settings $(5)
 define layout_script
 	@mkdir -p $(2)
-	DESIGN=$(1) BUILD_DIR=$(2) THREADS=$(THREADS) PYTHON_EXE=$(PYTHON_EXE) $(5) \
+	DESIGN=$(1) BUILD_DIR=$(2) THREADS=$(THREADS) PYTHON_EXE=$(PYTHON_EXE) TOOL_HOOKS=$(LAYOUT_HOOKS) $(5) \
 	    $(LAYPNR) -exit -no_init -threads $(THREADS) -log $(4) $(3) > /dev/null || { tail -30 $(4); exit 1; }
 endef
 
@@ -51,7 +52,7 @@ endef
 # and the further settings $(6) in its environment. The script ends with a non-zero exit on a failure.
 define layout_check
 	@mkdir -p $(dir $(4))
-	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) CHECK_LAYOUT=$(3) CHECK_REPORT=$(5) $(6) \
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) CHECK_LAYOUT=$(3) CHECK_REPORT=$(5) TOOL_HOOKS=$(LAYOUT_HOOKS) $(6) \
 	    PYTHON_EXE=$(PYTHON_EXE) $(LAYPNR) -exit -no_init -threads $(THREADS) -log $(4) $(2) > /dev/null \
 	    || { tail -40 $(4); echo "$(notdir $(2)) on $(1): FAIL"; exit 1; }
 	grep -E '^(PASS|FAIL|check_)' $(4) || true
