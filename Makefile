@@ -129,7 +129,7 @@ define stage_rules
 $(BUILD)/$(1)/stamps/$(2).inputs: FORCE $(if $(3),$(BUILD)/$(1)/stamps/$(3).done,$(BUILD)/$(1)/synth.v $(FIRST_NEEDS_$(1))) \
     | $(BUILD)/$(1)/stamps
 	$$(file >$$@.recipe,$$(value layout_stage) $$(LAYOUT_VERSION))
-	@$$(STAMP) inputs $$@ $$@.recipe $(BLOCK_INPUTS_$(1)) flow/$(2).tcl \
+	@$$(STAMP) inputs $$@ $$@.recipe $(BLOCK_INPUTS_$(1)) flow/$(2).tcl $$(LAYOUT_HOOKS) \
 	    $$(wildcard flow/$(1)/$(2).tcl) $$(call flow_shared,$(1)) constraints/$(1).func.sdc constraints/$(1).shift.sdc \
 	    $(if $(3),$(BUILD)/$(1)/stamps/$(3).done,$(BUILD)/$(1)/synth.v $(BUILD)/macros/lef.txt)
 

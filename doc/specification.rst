@@ -722,7 +722,7 @@ corner, about 2.5 ns at the top and 2.3 ns inside a partition, and the skew over
 every sample-clock sink of both levels, measured flat, is at most 0.7 ns. Each
 SRAM's clock pin and its output registers hang under one parent buffer, with at
 most 0.2 ns of skew among them. At the 512x32 macros the registers are clocked
-0.12 ns after the macro on purpose (section Timing at 140 MHz).
+0.10 ns after the macro on purpose (section Timing at 140 MHz).
 
 In layout 3 the partition's tree took 1.6 to 1.7 ns and met the partition's
 clock pin 0.66 to 0.69 ns after ``clk_sample``, so flat insertion delay was 2.14
@@ -755,33 +755,41 @@ is added inside ``clk_sample``.
      - the 512x32 macro's clock-to-output of 6.4 to 6.55 ns, 6.73 ns derated,
        against 6.57 ns left by the period, uncertainty and a scan flip-flop's
        setup of 0.33 ns; no logic is in front of the register
-     - the output registers are clocked 0.12 ns after the macro, and they are
-       the scan flip-flop with the shortest setup (``sg13g2_sdfbbp_1``, 0.21 ns)
-     - about +0.11 ns from the skew after derates and +0.11 ns from the setup
-   * - Farrow multiplies, mixer, gain, descriptor queue
-     - +0.298 to +0.091 ns, and -0.049 to +0.125 ns with the kit library
+     - the output registers are clocked 0.10 ns after the macro, and they are
+       the scan flip-flop with the shortest setup (``sg13g2_sdfbbp_1``)
+     - about +0.095 ns from the skew after derates, and +0.108 ns (rising
+       data) or +0.083 ns (falling data) from the setup
+   * - Farrow multiplies, mixer, gain, descriptor queue, scheduler, time base
+     - +0.091 to +0.399 ns, and -0.049 to +0.180 ns with the kit library
      - synthesis builds each multiply and adder just fast enough for the
-       period by its own estimate; the kit's later library is about 0.3 ns
-       slower on these paths, and layout departs from the estimate
+       period by its own estimate, and the placed paths come out up to 0.3 ns
+       slower than that estimate
      - synthesis builds the sample clock's logic 0.54 ns inside the period
        (0.775 ns of setup uncertainty in its constraints only)
-     - +0.2 to +0.3 ns on the multiplies with no area cost at placement
+     - +0.15 to +0.37 ns on these classes at placement, at the same area
 
-The skew at a bank's read port is bounded by the local skew limit of 0.2 ns at
-each SRAM, so 0.12 ns leaves about 0.05 ns for the tree's own spread. It moves
-0.12 ns from the next stage, the bank select into the window, which has more
-than 4 ns of slack. Hold into the registers gains, since the macro's data
-changes after its own clock. The faster flip-flop has the same footprint as
-the plain scan flip-flop, and its set pin is tied off by the same tie cell as
-its reset, which these registers do not use. The tree builder builds the skew
-from a clock latency that the clock tree stage sets on the registers' clock
-pins before the tree is built.
+The skew at a read port is bounded by the local skew limit of 0.2 ns at each
+SRAM. With the 5% derate the 0.10 ns reads as 0.105 ns, which leaves about
+0.09 ns for the tree's own spread among the 32 registers. Placement already
+times the read paths with the 0.10 ns as a clock latency on the registers'
+clock pins, and the clock tree stage has the tree builder build that latency as
+skew. That option is the router's own (``tools/``); without it the tree is
+balanced and the reads miss again. The skew comes off the next stage. From a
+bank register that is the bank select into the window and the host read-back
+into ``wave_rdata``, with more than 3.6 ns to spare; from a plan RAM register
+it is the scheduler's release sum, with about 1 ns. Hold into the registers
+loses the same 0.10 ns and keeps about 2.1 ns at the fast corner. The faster
+flip-flop has the same footprint as the plain scan flip-flop and sits on the
+scan chains like any other. Its set pin is tied off by the same tie cell as its
+reset, which these registers do not use.
 
-The margin in synthesis was chosen from the survey: the kit's library cost
-0.34 ns on release 1.3's worst Farrow path, and the placed slack fell by up to
-0.2 ns more than synthesis had estimated. A margin that built the logic for
-6.2 ns gave less at placement than one for 6.6 ns, so the margin is kept at
-0.54 ns.
+Synthesis maps with the kit's cell library, whose slow corner is the later
+revision that flat timing also reads. The margin of 0.54 ns was chosen from the
+survey, where the placed logic paths came out up to 0.3 ns below the synthesis
+estimate with that library. With the margin, the placed Farrow multiplies went
+from -0.049 to +0.323 ns with the kit library and the mixer from +0.035 to
++0.395 ns, at the same utilization of 60.0%. A margin that built the logic for
+6.2 ns gave less at placement than one for 6.6 ns, so it is kept at 0.54 ns.
 
 Test
 ----

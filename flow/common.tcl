@@ -68,8 +68,9 @@ set ::flow(hold_margin) 0.1
 set ::flow(hold_setup_margin) 0.0
 set ::flow(sram_hold_margin) 0.1
 set ::flow(sram_clock_pin) A_CLK
+set ::flow(read_skew_masters) {RM_IHPSG13_1P_512x32_c2_bm_bist}
 set ::flow(sram_read_skew) 0.12
-set ::flow(cts_latency_as_skew) 0
+set ::flow(sram_skew_buffer) sg13g2_buf_8
 set ::flow(cts_cluster_size) 8
 set ::flow(cts_cluster_diameter) 60
 set ::flow(cts_buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -91,6 +92,11 @@ set ::flow(scan_chains) {}
 set ::flow(sync_first_stages) {}
 set ::flow(abstract_corners) {slow typ fast}
 set ::flow(finish_from) 6_route.odb
+
+# options of the router beyond OpenROAD's, where the build names them
+if {[info exists ::env(TOOL_HOOKS)] && $::env(TOOL_HOOKS) ne ""} {
+  source $::env(TOOL_HOOKS)
+}
 
 # level settings, an optional override (test cases), and other inputs
 source [file join $::level_dir settings.tcl]
@@ -617,14 +623,125 @@ proc max_fanout_of {port} {
   return "$largest/$sinks"
 }
 
-# Useful skew at an SRAM's read port. The macro's read takes most of the
-# period, so its output registers are clocked sram_read_skew later than the
-# macro, within the local skew limit (sram_skew). The tree builder builds the
-# latency as skew.
-proc delay_register_clocks {registers} {
-  set_clock_latency $::flow(sram_read_skew) [get_pins $registers]
-  set ::flow(cts_latency_as_skew) 1
-  return [llength $registers]
+# Output registers of an SRAM: the first registers that its data outputs
+# reach, through any logic. The queue's read data passes muxes on its way to
+# the head slots, so buffers alone would find none of them.
+proc sram_output_registers {sram} {
+  set clock_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+  set found {}
+  set seen [dict create $sram 1]
+  set queue [get_pins $sram/A_DOUT*]
+  while {[llength $queue]} {
+    set net [get_nets -quiet -of_objects [lindex $queue 0]]
+    set queue [lrange $queue 1 end]
+    if {$net eq ""} {
+      continue
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set cell [get_cells -of_objects $load]
+      set name [get_full_name $cell]
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      if {[dict exists $clock_pins $name]} {
+        lappend found [dict get $clock_pins $name]
+      } else {
+        lappend queue {*}[get_pins -quiet -of_objects $cell -filter "direction==output"]
+      }
+    }
+  }
+  return $found
+}
+
+# Useful skew at the read ports of the SRAMs named by read_skew_masters. The
+# macro's read takes most of the period, so its output registers are clocked
+# one buffer later than the macro, within the local skew limit (sram_skew).
+# Placement times the read paths with sram_read_skew as a clock latency on the
+# registers' clock pins. Once the tree is built, the tree's buffers below the
+# SRAM's own clock buffer (sram_clock_buffers, from the level's cts_setup) are
+# taken out, so that buffer drives the macro's clock pin directly and the
+# registers through skew buffers of their own, in groups of the cluster size
+# taken along x.
+proc read_skew_registers {sram} {
+  set clock_net [get_full_name [get_nets -of_objects [get_pins $sram/A_CLK]]]
+  set registers {}
+  foreach pin [sram_output_registers $sram] {
+    if {[get_full_name [get_nets -of_objects [get_pins $pin]]] eq $clock_net} {
+      lappend registers $pin
+    }
+  }
+  if {![llength $registers]} {
+    error "no output registers of $sram share its clock net"
+  }
+  return $registers
+}
+
+proc plan_read_skew {} {
+  foreach master $::flow(read_skew_masters) {
+    foreach inst [instances_of $master] {
+      set sram [$inst getName]
+      set registers [read_skew_registers $sram]
+      set_clock_latency $::flow(sram_read_skew) [get_pins $registers]
+      puts "$sram: [llength $registers] output registers timed $::flow(sram_read_skew) ns after the macro"
+    }
+  }
+}
+
+proc build_read_skew {} {
+  set block [ord::get_db_block]
+  foreach master $::flow(read_skew_masters) {
+    foreach inst [instances_of $master] {
+      set sram [$inst getName]
+      set group [dict get $::sram_clock_buffers $sram]
+      set group_net [get_nets -of_objects [get_pins -of_objects [get_cells $group] -filter "direction==output"]]
+
+      # the tree's buffers below the SRAM's own buffer
+      set buffers {}
+      set nets [list $group_net]
+      while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+          set cell [get_cells -of_objects $load]
+          if {[get_property $cell ref_name] in $::flow(cts_buffers)} {
+            lappend buffers [get_full_name $cell]
+            lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+          }
+        }
+      }
+      if {[llength $buffers]} {
+        remove_buffers {*}$buffers
+      }
+
+      set registers {}
+      foreach pin [sram_output_registers $sram] {
+        if {[get_full_name [get_nets -of_objects [get_pins $pin]]] eq [get_full_name $group_net]} {
+          lappend registers $pin
+        }
+      }
+      set placed {}
+      foreach pin $registers {
+        set cell [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+        lappend placed [list [lindex [$cell getLocation] 0] $pin]
+      }
+      set placed [lsort -integer -index 0 $placed]
+      set name [string map {\\ "" [ _ ] _ . _} $sram]
+      set size $::flow(cts_cluster_size)
+      set count 0
+      for {set first 0} {$first < [llength $placed]} {incr first $size} {
+        set pins [lmap entry [lrange $placed $first [expr {$first + $size - 1}]] {lindex $entry 1}]
+        set buffer [insert_buffer -buffer_cell $::flow(sram_skew_buffer) -load_pins [get_pins $pins] \
+          -buffer_name ${name}_skew$count -net_name ${name}_skew$count]
+        set_dont_touch $buffer
+        incr count
+      }
+      puts "$sram: [llength $buffers] tree buffers taken out, [llength $registers] output registers behind $count skew buffers"
+    }
+  }
 }
 
 proc pin_clock_arrival {pin} {

@@ -6,18 +6,14 @@ hook cts_setup
 
 set cts_options [list -sink_clustering_size $::flow(cts_cluster_size) \
   -sink_clustering_max_diameter $::flow(cts_cluster_diameter) -buf_list $::flow(cts_buffers)]
-if {$::flow(cts_max_skew) ne ""} {
-  lappend cts_options -max_skew $::flow(cts_max_skew)
-}
-if {$::flow(cts_latency_as_skew)} {
-  lappend cts_options -latency_as_skew
-}
+lappend cts_options {*}[hook_values tool_cts_options]
 clock_tree_synthesis {*}$cts_options
 
 # The port budgets follow the tree, so the constraints are read again now.
 set ::clock_tree_built 1
 read_sdc [flow_sdc]
 set_propagated_clock [all_clocks]
+build_read_skew
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::flow(setup_margin)
 repair_hold

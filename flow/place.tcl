@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 load_hooks place
 load_stage 3_pdn.odb
 hook place_setup
+plan_read_skew
 
 # first placement, for the chains
 global_placement -skip_io -density $::flow(place_density)

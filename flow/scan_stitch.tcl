@@ -14,6 +14,7 @@ set scan_cells {}
 foreach {plain scan} $::flow(scan_map) {
   lappend scan_cells $scan
 }
+lappend scan_cells $::flow(fast_capture_master)
 
 # clock source of a net: a port, through buffers, inverters and clock gates
 proc clock_source {net} {

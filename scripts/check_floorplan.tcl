@@ -255,6 +255,7 @@ set scan_cells {}
 foreach {plain scan} $::flow(scan_map) {
   lappend scan_cells $scan
 }
+lappend scan_cells $::flow(fast_capture_master)
 proc driver_of {net} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "INPUT"} {
@@ -358,8 +359,10 @@ proc tied_clock {inst} {
 
 set flops 0
 set spare_flops 0
+# every flop with a scan data pin counts, whether or not the chains know its master
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $scan_cells} {
+  set master [$inst getMaster]
+  if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm CLK] ne "NULL"} {
     if {[tied_clock $inst]} {
       incr spare_flops
     } else {

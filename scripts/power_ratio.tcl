@@ -17,11 +17,12 @@ proc mw {watts} {
 
 set out_dir [setting OUT_DIR]
 
-# Release 1.3's bars, tighter than the specification's 15%: the whole design's idle over full,
-# its full-load power (release 1.2's 182.47 mW with 1% added), and the top's own idle power.
+# Release 1.4's bars, tighter than the specification's 15%: the whole design's idle over full,
+# its full-load power and the top's own idle power, release 1.3's figures scaled by 140 / 127.5
+# with 2% to 5% added.
 set limit [setting RATIO_LIMIT 0.10]
-set full_limit_mw [setting FULL_LIMIT_MW 184.3]
-set level_idle_limits [setting LEVEL_IDLE_LIMITS {darwen_bem 7.0}]
+set full_limit_mw [setting FULL_LIMIT_MW 207.0]
+set level_idle_limits [setting LEVEL_IDLE_LIMITS {darwen_bem 7.7}]
 
 # Whole design: the sum of every level's results, judged against the limit. A level
 # appears once in LEVEL_RESULTS, and each of its instances is a row of its file.

@@ -4,38 +4,6 @@
 # model and feeds its clock pin that much earlier than the top's registers,
 # so no hook is needed to build the tree. These figures show how it came out.
 
-# first registers that an SRAM's data outputs reach, through any logic
-proc top_sram_registers {sram} {
-  set registers {}
-  foreach pin [all_registers -clock_pins] {
-    dict set registers [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]
-  }
-  set found {}
-  set seen [dict create $sram 1]
-  set queue [get_pins $sram/A_DOUT*]
-  while {[llength $queue]} {
-    set net [get_nets -of_objects [lindex $queue 0]]
-    set queue [lrange $queue 1 end]
-    if {$net eq ""} {
-      continue
-    }
-    foreach load [get_pins -of_objects $net -filter "direction==input"] {
-      set inst [get_cells -of_objects $load]
-      set name [get_full_name $inst]
-      if {[dict exists $seen $name]} {
-        continue
-      }
-      dict set seen $name 1
-      if {[dict exists $registers $name]} {
-        lappend found [dict get $registers $name]
-      } else {
-        lappend queue {*}[get_pins -of_objects $inst -filter "direction==output"]
-      }
-    }
-  }
-  return $found
-}
-
 proc cts_figures {} {
   # each SRAM's clock pin against its output registers
   set worst 0.0
@@ -43,7 +11,7 @@ proc cts_figures {} {
     foreach inst [instances_of $master] {
       set sram [$inst getName]
       set own [pin_clock_arrival $sram/A_CLK]
-      set registers [top_sram_registers $sram]
+      set registers [sram_output_registers $sram]
       if {![llength $registers]} {
         puts "WARNING: no output registers found for $sram"
         continue
@@ -81,13 +49,14 @@ proc cts_figures {} {
 }
 
 # The plan RAM's clock pin and its output registers share one buffer, kept
-# through the tree, with the registers clocked after the macro.
+# through the tree, as each SRAM in the partition does.
 proc cts_setup {} {
+  set ::sram_clock_buffers {}
   foreach inst [instances_of $::top(plan_sram)] {
     set sram [$inst getName]
     set clock_net [get_full_name [get_nets -of_objects [get_pins $sram/A_CLK]]]
     set registers {}
-    foreach pin [top_sram_registers $sram] {
+    foreach pin [sram_output_registers $sram] {
       if {[get_full_name [get_nets -of_objects [get_pins $pin]]] eq $clock_net} {
         lappend registers $pin
       } else {
@@ -98,7 +67,7 @@ proc cts_setup {} {
     set buffer [insert_buffer -buffer_cell $::top(sram_clock_buffer) \
       -load_pins [get_pins [concat [list $sram/A_CLK] $registers]] -buffer_name ${name}_clock -net_name ${name}_clock]
     set_dont_touch $buffer
-    delay_register_clocks $registers
-    puts "$sram: [llength $registers] output registers clocked $::flow(sram_read_skew) ns after the macro"
+    dict set ::sram_clock_buffers $sram [get_full_name $buffer]
+    puts "$sram: clock pin and [llength $registers] output registers under [get_full_name $buffer]"
   }
 }
