@@ -290,6 +290,17 @@ flat-timing-bad: $(TOP_DONE)
 
 .PHONY: flat-timing flat-timing-corner flat-timing-shift flat-timing-kit-lib flat-timing-bad
 
+# Worst setup paths of a level by class, at the slow corner: the final layout with its
+# extracted parasitics, or a placed stage with SURVEY_STAGE=4_place. SURVEY_ENV may name the
+# kit's cell library (SURVEY_CELL_LIB_DIR). A report, not a check.
+SURVEY_STAGE ?= final
+survey_env = SURVEY_ODB=$(SURVEY_STAGE).odb SDC_FILE=constraints/$(1).func.sdc \
+    $(if $(filter final,$(SURVEY_STAGE)),SURVEY_PROPAGATED=1 SURVEY_SPEF=$(BUILD)/$(1)/abstract_slow.spef) $(SURVEY_ENV)
+
+path-survey-%:
+	$(call layout_check,$*,scripts/path_survey.tcl,$(BUILD)/$*/$(SURVEY_STAGE).odb,$(CHECKS)/$*/path_survey_$(SURVEY_STAGE).log,$(CHECKS)/$*/path_survey_$(SURVEY_STAGE).txt,$(call survey_env,$*))
+	grep -E '^(class|endpoints|worst)' $(CHECKS)/$*/path_survey_$(SURVEY_STAGE).txt
+
 # Sign-off: early checks of the constraints on the placed DEF, and whole runs. The DEF carries
 # the stitched scan chains, so unconstrained endpoints and exceptions are judged on them too.
 # It is not remade here: a level that has not been placed fails.

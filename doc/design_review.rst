@@ -508,3 +508,85 @@ Resolution
        in place.
      - ``make mask-diff`` (base layers unchanged), sign-off frozen
        (base_layers)
+
+Release 1.4 review
+------------------
+
+This review read the requirements and the parts of the plan that the 140 MHz
+speed grade changes or rests on: the specification's sections Timing at
+140 MHz, Clocks and power, Memories and Reset distribution, the survey of
+release 1.3 at the new period, and the layout scripts that carry the fix. It
+timed the built layout of attempt 3 flat at each corner with either cell
+library and recomputed the budgets from the kit's Liberty. The findings were
+fixed in attempt 4 (runs/closure-1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The stitcher builds its list of scan cells from the plain-to-scan map
+       only, so ``sg13g2_sdfbbp_1`` is never stitched. The partition's chains
+       hold 4,105 of 4,233 flops and the top's 5,547 of 5,579; the missing ones
+       are the bank and plan RAM registers, whose scan inputs are left open,
+       and the equivalence check refuses the netlist for the undriven pin.
+     - high
+     - The stitcher and the floorplan check take the fast flip-flop as a scan
+       cell, and the floorplan check counts every flop with a scan data pin.
+     - ``check-floorplan-LEVEL`` (fails on attempt 3's layout), ``make
+       scan-shift-LEVEL``, ``eq-final-LEVEL``
+   * - S2
+     - The skew is set only in the clock tree stage, so the placed database
+       times the reads without it: 4_place reads -0.050 ns in the partition
+       and -0.041 ns at the top, which the flow report check fails with no
+       pending row, and placement repair spends 33 rounds on paths that have
+       no logic.
+     - medium
+     - Placement times the reads with 0.12 ns of latency on the registers'
+       clock pins.
+     - ``check-flow-LEVEL`` (4_place setup 0.000 ns in attempt 4)
+   * - S3
+     - The local skew passes by 1 to 3 ps: 0.197 ns at the plan RAM with the
+       platform library and 0.199 ns with the kit's, 0.178 to 0.189 ns at the
+       banks, against 0.2 ns. The tree's own spread of 0.06 to 0.07 ns comes on
+       top of the requested 0.12 ns, derated to 0.126 ns.
+     - medium
+     - The tree below each macro's own buffer is taken out after the tree is
+       built, and the registers hang on one ``sg13g2_buf_8`` for each eight,
+       so every register of a macro gets the same delay.
+     - ``make flat-timing`` (0.177 ns in attempt 4), ``make flat-timing-kit-lib``
+   * - S4
+     - ``flow/cts.tcl`` passes ``-latency_as_skew`` and ``-max_skew``, which
+       OpenROAD's tree builder rejects, so the layout scripts do not keep to
+       OpenROAD's commands, and without the first option the reads miss by
+       0.158 ns again.
+     - medium
+     - The skew is built with ``remove_buffers``, ``insert_buffer`` and
+       ``set_clock_latency``. The skew limit, the router's own option, is
+       passed from the tool hooks in ``tools/``.
+     - layout of attempt 4, ``tools/README.rst``
+   * - S5
+     - The plan states the wrong next-stage budget for a bank register (its
+       tightest stage is the host read-back into ``wave_rdata``, 3.67 ns) and
+       none for the plan RAM (``release_hold``, about 1.0 ns, 0.77 ns with the
+       kit's library). It says hold gains, where it loses the skew, and gives
+       0.11 ns of setup gain where the Liberty gives 0.108 ns for rising data
+       and 0.083 ns for falling data.
+     - low
+     - The section Timing at 140 MHz gives both stages, the hold loss and the
+       setup gain by edge.
+     - flat timing fast hold into the registers (about 2.1 ns)
+   * - S6
+     - Synthesis already maps with the kit's library, so the 0.34 ns between
+       the library revisions does not justify the margin, and nothing showed
+       what the margin bought.
+     - low
+     - The margin is justified by the placed slack with and without it
+       (Farrow multiplies -0.049 to +0.323 ns, mixer +0.035 to +0.395 ns with
+       the kit's library, same utilization).
+     - runs/closure-1.rst (synthesis margin)

@@ -6,7 +6,64 @@ baseband ASIC. It holds four copies of the carrier partition ``bem_carrier`` and
 23 SRAMs, and routes on every layer up to TopMetal2. These notes are for the chip
 team that places it. The function is in the *Darwen-BEM specification* and the
 ports and registers in the *Darwen-BEM interface*. Figures name the run that gave
-them, and the README says which runs are signed off.
+them, and the README says which runs are signed off. The block runs
+``clk_sample`` at 140 MHz from release 1.4 on.
+
+Release 1.4
+-----------
+
+Release 1.4 is a speed grade: ``clk_sample`` runs at 140 MHz (7.142 ns) in
+place of 127.5 MHz, and the stream rate goes up with it to 140 MS/s. The
+function is release 1.3's, ``STATUS.SAT_SEEN`` included, and every latency stays:
+24 cycles from a burst's scheduled start to its first sample at ``dac_*`` and 3
+cycles from a waveform address to the interpolator. A lockstep simulation of
+release 1.3's RTL against release 1.4's compares every output in every cycle of
+every bench run, with no mask (``make lockstep``). The clock period is the only
+change the host needs to know of; the host programs times in cycles, so an
+offset or length in cycles lasts 9% less time.
+
+Both levels are laid out again from the same RTL. The top's outline, pins and
+pin order are release 1.1's, from the same extract of its final DEF, and the
+partition's outline and pins are release 1.0's, so the top floorplan and the
+chip's placement of the block are unchanged.
+
+.. list-table:: Views of release 1.4 against release 1.3
+   :header-rows: 1
+
+   * - view
+     - release 1.4
+   * - ``darwen_bem.lef``
+     - release 1.0's class, size, pins and pin shapes (``make check-lef``); the
+       pins' antenna figures follow the new wiring to each pin, and every other
+       line equals release 1.3's
+   * - ``bem_carrier.lef``
+     - release 1.0's class, size, pins and pin shapes (``make check-views``),
+       with new antenna figures
+   * - every timing model (``_slow``, ``_typ``, ``_fast.lib``), netlist,
+       parasitics, resolved constraints and ``darwen_bem_CORNER_arrival.txt``
+     - new, from the new layouts, each timing model written in a session of
+       its own corner
+   * - ``darwen_bem.gds``
+     - new
+   * - ``darwen_bem_spares.txt``
+     - the 288 spare cells in 32 groups, by the same script, all free again
+       (``SAT_SEEN`` is now ordinary logic); ``darwen_bem_spares_used.txt`` is
+       empty
+
+The chip must time the block at 7.142 ns with release 1.4's models. The port
+budgets are the same in ns (DAC 3.5, corrections 3.9, network clock reference
+3.1, AHB 8) and are met on the top's own slow model (``make model-timing``).
+The mean clock arrival at the top's sample-clock registers is 2.267 ns at the
+slow corner, 1.415 ns typical and 0.929 ns fast (release 1.3: 2.356 ns slow).
+
+Two kinds of cells are new to the block. The registers on the read port of
+each 512x32 SRAM (the partitions' waveform banks and the top's plan RAM, 544
+in all) are ``sg13g2_sdfbbp_1``, a scan flip-flop with set and reset whose set
+and reset are tied off, and each group of eight hangs on its own
+``sg13g2_buf_8`` one buffer after the macro's clock. A chip-level hold or skew
+check that assumes the macro and its output registers are balanced will see
+about 0.16 to 0.18 ns of skew there, which is intended (*Darwen-BEM
+specification*, section Timing at 140 MHz).
 
 Release 1.3
 -----------
@@ -327,7 +384,7 @@ and read 0.081% of drop, and the partition's grid fed at its TopMetal1 pins
 Clocks and port timing
 ----------------------
 
-``clk_sample`` (127.5 MHz) enters on the east edge and ``clk_fabric`` (62.5 MHz)
+``clk_sample`` (140 MHz) enters on the east edge and ``clk_fabric`` (62.5 MHz)
 on the north edge. They are asynchronous, and the only crossings are the
 register bridge's handshake and the two reset synchronizers.
 

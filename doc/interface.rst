@@ -22,7 +22,7 @@ Top-level ports
      - 1
      - 
      - east
-     - sample clock, 127.5 MHz
+     - sample clock, 140 MHz (127.5 MHz up to release 1.3)
    * - ``rst_sample_n``
      - in
      - 1

@@ -722,7 +722,7 @@ corner, about 2.5 ns at the top and 2.3 ns inside a partition, and the skew over
 every sample-clock sink of both levels, measured flat, is at most 0.7 ns. Each
 SRAM's clock pin and its output registers hang under one parent buffer, with at
 most 0.2 ns of skew among them. At the 512x32 macros the registers are clocked
-0.10 ns after the macro on purpose (section Timing at 140 MHz).
+one buffer after the macro on purpose (section Timing at 140 MHz).
 
 In layout 3 the partition's tree took 1.6 to 1.7 ns and met the partition's
 clock pin 0.66 to 0.69 ns after ``clk_sample``, so flat insertion delay was 2.14
@@ -755,9 +755,9 @@ is added inside ``clk_sample``.
      - the 512x32 macro's clock-to-output of 6.4 to 6.55 ns, 6.73 ns derated,
        against 6.57 ns left by the period, uncertainty and a scan flip-flop's
        setup of 0.33 ns; no logic is in front of the register
-     - the output registers are clocked 0.10 ns after the macro, and they are
-       the scan flip-flop with the shortest setup (``sg13g2_sdfbbp_1``)
-     - about +0.095 ns from the skew after derates, and +0.108 ns (rising
+     - the output registers are clocked one buffer after the macro, and they
+       are the scan flip-flop with the shortest setup (``sg13g2_sdfbbp_1``)
+     - about +0.12 ns from the skew after derates, and +0.108 ns (rising
        data) or +0.083 ns (falling data) from the setup
    * - Farrow multiplies, mixer, gain, descriptor queue, scheduler, time base
      - +0.091 to +0.399 ns, and -0.049 to +0.180 ns with the kit library
@@ -769,19 +769,25 @@ is added inside ``clk_sample``.
      - +0.15 to +0.37 ns on these classes at placement, at the same area
 
 The skew at a read port is bounded by the local skew limit of 0.2 ns at each
-SRAM. With the 5% derate the 0.10 ns reads as 0.105 ns, which leaves about
-0.09 ns for the tree's own spread among the 32 registers. Placement already
-times the read paths with the 0.10 ns as a clock latency on the registers'
-clock pins, and the clock tree stage has the tree builder build that latency as
-skew. That option is the router's own (``tools/``); without it the tree is
-balanced and the reads miss again. The skew comes off the next stage. From a
-bank register that is the bank select into the window and the host read-back
-into ``wave_rdata``, with more than 3.6 ns to spare; from a plan RAM register
-it is the scheduler's release sum, with about 1 ns. Hold into the registers
-loses the same 0.10 ns and keeps about 2.1 ns at the fast corner. The faster
-flip-flop has the same footprint as the plain scan flip-flop and sits on the
-scan chains like any other. Its set pin is tied off by the same tie cell as its
-reset, which these registers do not use.
+SRAM. The tree is first built balanced, as in release 1.3, with the macro and
+its 32 output registers under a buffer of their own. The tree's buffers below
+that buffer are then taken out, so it drives the macro's clock pin directly and
+four ``sg13g2_buf_8``, each with eight registers taken in order along x. Every
+register of a macro so lags it by the same buffer, 0.16 to 0.18 ns flat at the
+slow corner, and the tree's own spread no longer adds to it. Placement times
+the read paths with 0.12 ns of latency on the registers' clock pins, so that it
+does not repair paths that the skew will close. Only OpenROAD's commands build
+the skew.
+
+The skew comes off the next stage. From a bank register that is the bank
+select into the window and the host read-back into ``wave_rdata``, with more
+than 3.6 ns to spare. From a plan RAM register it is the scheduler's release
+sum into ``release_hold``, with about 1.0 ns (0.77 ns with the kit's library).
+Hold into the registers loses the skew but keeps about 2.1 ns at the fast
+corner, since the macro's read is slow there too. The faster flip-flop has the
+same footprint as the plain scan flip-flop and sits on the scan chains like any
+other. Its set pin is tied off by the same tie cell as its reset, which these
+registers do not use.
 
 Synthesis maps with the kit's cell library, whose slow corner is the later
 revision that flat timing also reads. The margin of 0.54 ns was chosen from the
