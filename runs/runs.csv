@@ -57,3 +57,10 @@ signoff-10,b2458e0,darwen_bem,signoff,0.538,0.0,0.0745,0,0,579191,,"whole top si
 ci-15,62af886,all,ci,,,,,,,,".ci/run on a fresh clone with an empty home: 71 passed, 0 failed, 30 min, largest process 2.8 GB"
 release-3a,0dd6e1c,all,signoff,0.538,0.0,0.0745,0,0,579191,,"clean clone make signoff: partition SIGNOFF PASS, top failed only record (excepted_endpoints 4582 against the stale 4576); 61 min, 4.7 GB"
 release-3,c6259ee,all,signoff,0.538,0.0,0.0745,0,0,579191,,"clean clone make signoff: exit 0 in 80 min, 4.6 GB, SIGNOFF PASS at both levels (31, 33 passed), own checks passed, strict antenna 0 markers; partition --release PASS in 11 min, top --release PASS in 28 min"
+rebuild-3,c6259ee,all,signoff,0.538,0.0,0.0745,0,0,,,"release 1.3 rebuilt in a lone clone: make signoff exit 0 in 82 min, 4.6 GB, SIGNOFF PASS at both levels (lock not applicable), own checks passed"
+survey-1,0353581,bem_carrier,place,-0.158,,,,,563175,33284,"release 1.3 RTL and flow at 7.142 ns, placed, slow, ideal clocks: 128 endpoints below 0, all bank reads; kit library -0.159, Farrow multiplies -0.049; utilization 60.0%"
+survey-1,0353581,darwen_bem,place,-0.149,,,,,,22995,"release 1.3 top RTL at 7.142 ns, placed: 32 endpoints below 0, all plan RAM reads; kit library scheduler +0.149"
+closure-1a,dd66142,bem_carrier,final,-0.047,,0.110,0,0,,,"synthesis margin 0.54 ns; buffer per leaf net after the tree: bank read -0.047 (kit -0.051), local skew 0.215 ns"
+closure-1b,dd66142,bem_carrier,final,-0.031,,0.113,0,0,,,"skew buffers before the tree and sg13g2_sdfbbp_1: tree balanced the skew away (0.013 ns), setup 0.212 ns"
+closure-1c,dd66142,all,final,0.093,0.0,0.021,0,0,,,"latency built as skew by the router's option, 0.12 ns: sign-off partition +0.093/+0.021, top +0.095/+0.075; flat local skew 0.197 ns; 160 read registers off the chains; idle over full 10.5%"
+closure-1,67d84f6,all,final,0.063,0.0,0.032,0,0,,,"balanced tree, then one sg13g2_buf_8 per 8 read registers under the macro's buffer: sign-off partition +0.063/+0.032, top +0.081/+0.073; flat +0.063/+0.051 setup, +0.071/+0.057 hold, local skew 0.177 ns; idle over full 9.7%, 196.66 mW"
