@@ -1069,7 +1069,7 @@ at least +0.060 and +0.046 ns, skew of at most 0.7 ns, insertion of at most
 2.0 ns in both modes. Power by release 1.2's method keeps the top's own idle at
 7.0 mW at most, the whole design's idle over full load at 10% at most and full
 load at 184.3 mW at most. Fetch latency 3, start latency 24, the stream rate
-and the 8 bursts stay. The top's LEF stays byte for byte release 1.0's, and the
+and the 8 bursts stay. The top's LEF keeps release 1.0's class, size and pins, and the
 partition and its ten views are not touched. The new paths (the clamp to the
 flag, the clearing write, the read-back and the scan link) are reported with
 their slack at slow and fast. A mask check XORs release 1.2's and release 1.3's

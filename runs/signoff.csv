@@ -38,20 +38,20 @@ darwen_bem,bench_max_start_latency_cycles,24
 darwen_bem,bench_min_start_latency_cycles,24
 darwen_bem,bench_start_latency_cycles,24
 darwen_bem,bench_stream_samples_per_kcycle,1000
-darwen_bem,cell_area_um2,579191
+darwen_bem,cell_area_um2,575938
 darwen_bem,core_area_um2,6.95987e+06
 darwen_bem,die_area_um2,6.97961e+06
 darwen_bem,excepted_endpoints,4582
 darwen_bem,exceptions,16
-darwen_bem,hold_slack_ns,0.074497
-darwen_bem,max_delays_ns,17.843
-darwen_bem,period_ns,7.843
-darwen_bem,power_mw,43.858
-darwen_bem,setup_slack_ns,0.538318
+darwen_bem,hold_slack_ns,0.072884
+darwen_bem,max_delays_ns,17.142
+darwen_bem,period_ns,7.142
+darwen_bem,power_mw,47.3885
+darwen_bem,setup_slack_ns,0.080901
 darwen_bem,start_latency_spread_cycles,0
-darwen_bem,synth_cells,23058
+darwen_bem,synth_cells,23248
 darwen_bem,timed_endpoints,25709
-darwen_bem,wire_length_um,2.36611e+06
+darwen_bem,wire_length_um,2.38629e+06
 darwen_bem_eco,bench_concurrent_bursts_peak,8
 darwen_bem_eco,bench_max_start_latency_cycles,24
 darwen_bem_eco,bench_min_start_latency_cycles,24
