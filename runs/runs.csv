@@ -64,3 +64,7 @@ closure-1a,dd66142,bem_carrier,final,-0.047,,0.110,0,0,,,"synthesis margin 0.54 
 closure-1b,dd66142,bem_carrier,final,-0.031,,0.113,0,0,,,"skew buffers before the tree and sg13g2_sdfbbp_1: tree balanced the skew away (0.013 ns), setup 0.212 ns"
 closure-1c,dd66142,all,final,0.093,0.0,0.021,0,0,,,"latency built as skew by the router's option, 0.12 ns: sign-off partition +0.093/+0.021, top +0.095/+0.075; flat local skew 0.197 ns; 160 read registers off the chains; idle over full 10.5%"
 closure-1,67d84f6,all,final,0.063,0.0,0.032,0,0,,,"balanced tree, then one sg13g2_buf_8 per 8 read registers under the macro's buffer: sign-off partition +0.063/+0.032, top +0.081/+0.073; flat +0.063/+0.051 setup, +0.071/+0.057 hold, local skew 0.177 ns; idle over full 9.7%, 196.66 mW"
+signoff-11,ea7789a,all,signoff,0.063,0.0,0.032,0,0,581216,33117,"whole sign-off in the working copy with --record: partition SIGNOFF PASS (31 passed, 18 min at -j 8), top SIGNOFF PASS (32 passed, 32 min at -j 4); top +0.081/+0.073 ns, 47.39 mW; mutants as release 1.3"
+ci-16,ea7789a,all,ci,,,,,,,,".ci/run on a fresh clone with an empty home: 64 passed, 0 failed, 22 min, largest process 2.8 GB"
+ci-17,ffb068f,all,ci,,,,,,,,".ci/run on a fresh clone with an empty home: 64 passed, 0 failed, 21 min, largest process 2.8 GB"
+release-4,ffb068f,all,signoff,0.063,0.0,0.032,0,0,581216,33117,"clean clone make signoff: exit 0 in 73 min, 4.6 GB, SIGNOFF PASS at both levels (32, 33 passed), own checks passed, 37 bad cases failed as they must; layouts with the working copy's digests; --release PASS at both levels (14 and 25 min)"
