@@ -38,7 +38,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# sources
+# sources, with the defines of the level's design file (SYNTH_DEFINES, NAME=VALUE words)
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        read_rtl -define $define
+    }
+}
 foreach box $blackboxes {
     read_rtl -blackbox $box
 }

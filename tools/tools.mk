@@ -16,12 +16,13 @@ EQUIV_FILES := tools/eqcheck.yaml.in tools/remove_ports.py
 EQUIV_BUDGET_S ?= 3600
 CELL_SLOW_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-# synthesis of top $(1) with the black boxes $(2) into folder $(3), from the RTL files $(4) and constraints $(5)
+# synthesis of top $(1) with the black boxes $(2) into folder $(3), from the RTL files $(4) and
+# constraints $(5), with the defines $(6) (NAME=VALUE words)
 define synthesize
 	@mkdir -p $(3)
 	printf '%s\n' $(4) > $(3)/rtl.f
 	rm -rf $(3)/synth_stages
-	MACRO_DIR=$(BUILD)/macros THREADS=$(THREADS) $(GATESYN) $(SYNTH_SCRIPT) $(1) $(3)/rtl.f $(5) $(3) $(2) \
+	MACRO_DIR=$(BUILD)/macros THREADS=$(THREADS) SYNTH_DEFINES='$(6)' $(GATESYN) $(SYNTH_SCRIPT) $(1) $(3)/rtl.f $(5) $(3) $(2) \
 	    > $(3)/synth.log 2>&1 || { tail -30 $(3)/synth.log; exit 1; }
 	grep -E '^(Warning|Error|Note: \[FLOW-04[0-6]\])' $(3)/synth.log | cut -c1-240 || true
 	$(PYTHON) scripts/check_withdrawn.py --withdrawn $(BUILD)/macros/withdrawn.txt $(3)/synth.v
@@ -34,7 +35,7 @@ define layout_stage
 	for corner in $(or $(CORNERS_$(2)),all); do \
 	    log=$(BUILD)/$(1)/$(2)$$([ $$corner = all ] || echo _$$corner).log; \
 	    CORNER=$$([ $$corner = all ] || echo $$corner) DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) TOOL_HOOKS=$(LAYOUT_HOOKS) \
-	        NETLIST=$(BUILD)/$(1)/synth.v SDC_FILE=constraints/$(1).func.sdc PYTHON_EXE=$(PYTHON_EXE) \
+	        NETLIST=$(BUILD)/$(1)/synth.v SDC_FILE=constraints/$(call base_level,$(1)).func.sdc PYTHON_EXE=$(PYTHON_EXE) \
 	        $(LAYPNR) -exit -no_init -threads $(THREADS) -log $$log flow/$(2).tcl > /dev/null \
 	        || { tail -30 $$log; exit 1; }; \
 	done
@@ -60,13 +61,13 @@ endef
 
 # Equivalence of a netlist in folder $(3) (synth.v unless $(6) names another) with top $(1)'s RTL
 # files $(4), black boxes $(2) and clocks CLOCKS_$(1), worked in $(3)/$(7) (eq unless given); the
-# check passes on exit $(5), 0 unless given. The checker refuses paths through links and inputs in
+# check passes on exit $(5), 0 unless given, with the defines $(8) (NAME=VALUE words). The checker refuses paths through links and inputs in
 # its own folder, so it runs in the real folder and reads from the work folder below it. Scan
 # outputs come off both sides, and scan_en is held at 0, which takes the stitched chains out.
 define equivalence
 	rm -rf $(3)/$(or $(7),eq) && mkdir -p $(3)/$(or $(7),eq)
 	$(GATESYN) ref --top $(1) --lib $(CELL_SLOW_LIB) $$(sed 's/^/--lib /' $(BUILD)/macros/slow.txt) \
-	    $(foreach box,$(2),--blackbox $(box)) --remove-port scan_out \
+	    $(foreach box,$(2),--blackbox $(box)) $(foreach define,$(8),-D $(define)) --remove-port scan_out \
 	    --findings $(3)/$(or $(7),eq)/findings.txt -o $(3)/$(or $(7),eq)/ref.v $(4) > $(3)/$(or $(7),eq)/ref.log 2>&1 \
 	    || { tail -20 $(3)/$(or $(7),eq)/ref.log; exit 1; }
 	grep -E '^(x|z|undriven|full_case|parallel_case|latch|stop) ' $(3)/$(or $(7),eq)/findings.txt || true
