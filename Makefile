@@ -13,23 +13,36 @@ BUILD := build
 STAMP := $(PYTHON) scripts/stamp.py
 SIGNOFF ?= signoff
 
-LEVELS := bem_carrier darwen_bem
+# Two products: release 1.4 (two lanes a carrier) and the one-lane derivative of release 1.5,
+# whose levels carry the suffix _one_lane. A derivative level is built from the same RTL with the
+# defines of its design file, and reads the constraints of the level it derives from.
+LEVELS := bem_carrier darwen_bem bem_carrier_one_lane darwen_bem_one_lane
 BLACKBOXES_darwen_bem := bem_carrier
+BLACKBOXES_darwen_bem_one_lane := bem_carrier_one_lane
 CLOCKS_bem_carrier := 'clk_sample'
 CLOCKS_darwen_bem := 'clk_sample', 'clk_fabric'
+CLOCKS_bem_carrier_one_lane := $(CLOCKS_bem_carrier)
+CLOCKS_darwen_bem_one_lane := $(CLOCKS_darwen_bem)
+# the level whose constraints a level reads
+base_level = $(patsubst %_one_lane,%,$(1))
 
 # Layout stages in order, each run from flow/STAGE.tcl. A new stage is added here by name, and
 # one that writes a view of each corner gets a CORNERS_ entry, so that it runs once for each.
 STAGES ?= floorplan pdn place cts route finish
 STAGES_bem_carrier ?= floorplan pdn place cts route eco finish abstract
 STAGES_darwen_bem ?= $(STAGES) abstract
+STAGES_bem_carrier_one_lane ?= $(STAGES_bem_carrier)
+STAGES_darwen_bem_one_lane ?= $(STAGES_darwen_bem)
 CORNERS_abstract ?= slow typ fast
-ALL_STAGES = $(sort $(STAGES_bem_carrier) $(STAGES_darwen_bem))
+ALL_STAGES = $(sort $(foreach level,$(LEVELS),$(STAGES_$(level))))
 
 # final layout of each level, as the sign-off configurations name it
 FINAL ?= final
 
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+# the defines of a level's design file, as NAME=VALUE words
+design_defines = $(shell $(PYTHON) -c 'import json, sys; \
+    print(" ".join(f"{k}={v}" for k, v in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' designs/$(1).json)
 
 # each level is laid out from its own RTL in rtl/
 layout_files = $(call design_files,$(1))
@@ -69,23 +82,23 @@ $(BUILD)/$(1)/stamps:
 
 $(BUILD)/$(1)/stamps/synth: FORCE $(BUILD)/macros/usable.txt \
     | $(BUILD)/$(1)/stamps
-	$$(file >$$@.recipe,$$(value synthesize) $(BLACKBOXES_$(1)) $$(SYNTH_VERSION))
+	$$(file >$$@.recipe,$$(value synthesize) $(BLACKBOXES_$(1)) $$(SYNTH_VERSION)$$(if $$(call design_defines,$(1)), defines: $$(call design_defines,$(1))))
 	@$$(STAMP) inputs $$@ --text "files: $$(call layout_files,$(1))" $$@.recipe $$(call layout_files,$(1)) \
-	    $$(SYNTH_SCRIPT) constraints/$(1).synth.sdc constraints/$(1).func.sdc $$(BUILD)/macros/slow.txt \
+	    $$(SYNTH_SCRIPT) constraints/$$(call base_level,$(1)).synth.sdc constraints/$$(call base_level,$(1)).func.sdc $$(BUILD)/macros/slow.txt \
 	    $$(BUILD)/macros/lef.txt $$(CELL_SLOW_LIB)
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth
-	$$(call synthesize,$(1),$(BLACKBOXES_$(1)),$(BUILD)/$(1),$$(call layout_files,$(1)),constraints/$(1).synth.sdc)
+	$$(call synthesize,$(1),$(BLACKBOXES_$(1)),$(BUILD)/$(1),$$(call layout_files,$(1)),constraints/$$(call base_level,$(1)).synth.sdc,$$(call design_defines,$(1)))
 
 synth-$(1): $(BUILD)/$(1)/synth.v
 
 $(BUILD)/$(1)/stamps/eq: FORCE $(BUILD)/$(1)/synth.v | $(BUILD)/$(1)/stamps
-	$$(file >$$@.recipe,$$(value equivalence) $(BLACKBOXES_$(1)) $$(CLOCKS_$(1)) $$(EQUIV_VERSION))
+	$$(file >$$@.recipe,$$(value equivalence) $(BLACKBOXES_$(1)) $$(CLOCKS_$(1)) $$(EQUIV_VERSION)$$(if $$(call design_defines,$(1)), defines: $$(call design_defines,$(1))))
 	@$$(STAMP) inputs $$@ $$@.recipe $$(BUILD)/$(1)/synth.v $$(call layout_files,$(1)) $$(EQUIV_FILES) \
 	    $$(BUILD)/macros/slow.txt
 
 $(BUILD)/$(1)/eq.pass: $(BUILD)/$(1)/stamps/eq
-	$$(call equivalence,$(1),$(BLACKBOXES_$(1)),$(BUILD)/$(1),$$(call layout_files,$(1)))
+	$$(call equivalence,$(1),$(BLACKBOXES_$(1)),$(BUILD)/$(1),$$(call layout_files,$(1)),,,,$$(call design_defines,$(1)))
 	echo "equivalence of $(1): pass" > $$@
 
 eq-$(1): $(BUILD)/$(1)/eq.pass
@@ -93,12 +106,12 @@ eq-$(1): $(BUILD)/$(1)/eq.pass
 # The last netlist of the layout, with its scan chains stitched, against the RTL. It is not
 # remade here, so a level that has not been laid out fails for want of final.v.
 $(BUILD)/$(1)/stamps/eq_final: FORCE $(BUILD)/$(1)/$(FINAL).v | $(BUILD)/$(1)/stamps
-	$$(file >$$@.recipe,$$(value equivalence) $(BLACKBOXES_$(1)) $$(CLOCKS_$(1)) $$(EQUIV_VERSION))
+	$$(file >$$@.recipe,$$(value equivalence) $(BLACKBOXES_$(1)) $$(CLOCKS_$(1)) $$(EQUIV_VERSION)$$(if $$(call design_defines,$(1)), defines: $$(call design_defines,$(1))))
 	@$$(STAMP) inputs $$@ $$@.recipe $$(BUILD)/$(1)/$(FINAL).v $$(call layout_files,$(1)) $$(EQUIV_FILES) \
 	    $$(BUILD)/macros/slow.txt
 
 $(BUILD)/$(1)/eq_final.pass: $(BUILD)/$(1)/stamps/eq_final
-	$$(call equivalence,$(1),$(BLACKBOXES_$(1)),$(BUILD)/$(1),$$(call layout_files,$(1)),0,$(BUILD)/$(1)/$(FINAL).v,eq_final)
+	$$(call equivalence,$(1),$(BLACKBOXES_$(1)),$(BUILD)/$(1),$$(call layout_files,$(1)),0,$(BUILD)/$(1)/$(FINAL).v,eq_final,$$(call design_defines,$(1)))
 	echo "equivalence of $(1), final netlist: pass" > $$@
 
 eq-final-$(1): $(BUILD)/$(1)/eq_final.pass
@@ -119,18 +132,22 @@ check-eq-bad: $(BUILD)/macros/usable.txt
 # netlist. At the top every stage reads the partition's views as well, since each one times
 # the partitions through them.
 flow_shared = $(filter-out $(foreach stage,$(ALL_STAGES),flow/$(stage).tcl flow/$(1)/$(stage).tcl), \
-    $(wildcard flow/*.tcl flow/*.py flow/$(1)/*))
+    $(wildcard flow/*.tcl flow/*.py flow/$(1)/* $(if $(filter-out $(1),$(call base_level,$(1))),flow/$(call base_level,$(1))/*)))
 BLOCK_INPUTS_darwen_bem = --glob '$(BUILD)/bem_carrier/bem_carrier.lef' --glob '$(BUILD)/bem_carrier/bem_carrier_*.lib' \
     signoff/frozen/darwen_bem_1.1.def
+BLOCK_INPUTS_darwen_bem_one_lane = --glob '$(BUILD)/bem_carrier_one_lane/bem_carrier_one_lane.lef' \
+    --glob '$(BUILD)/bem_carrier_one_lane/bem_carrier_one_lane_*.lib' signoff/frozen/darwen_bem_1.1.def
 TOP_AFTER_CARRIER ?= 1
 FIRST_NEEDS_darwen_bem = $(if $(filter 1,$(TOP_AFTER_CARRIER)),$(BUILD)/bem_carrier/stamps/$(lastword $(STAGES_bem_carrier)).done)
+FIRST_NEEDS_darwen_bem_one_lane = $(if $(filter 1,$(TOP_AFTER_CARRIER)),$(BUILD)/bem_carrier_one_lane/stamps/$(lastword $(STAGES_bem_carrier_one_lane)).done)
 
 define stage_rules
 $(BUILD)/$(1)/stamps/$(2).inputs: FORCE $(if $(3),$(BUILD)/$(1)/stamps/$(3).done,$(BUILD)/$(1)/synth.v $(FIRST_NEEDS_$(1))) \
     | $(BUILD)/$(1)/stamps
 	$$(file >$$@.recipe,$$(value layout_stage) $$(LAYOUT_VERSION))
 	@$$(STAMP) inputs $$@ $$@.recipe $(BLOCK_INPUTS_$(1)) flow/$(2).tcl $$(LAYOUT_HOOKS) \
-	    $$(wildcard flow/$(1)/$(2).tcl) $$(call flow_shared,$(1)) constraints/$(1).func.sdc constraints/$(1).shift.sdc \
+	    $$(wildcard flow/$(1)/$(2).tcl) $$(call flow_shared,$(1)) constraints/$$(call base_level,$(1)).func.sdc \
+	    constraints/$$(call base_level,$(1)).shift.sdc \
 	    $(if $(3),$(BUILD)/$(1)/stamps/$(3).done,$(BUILD)/$(1)/synth.v $(BUILD)/macros/lef.txt)
 
 $(BUILD)/$(1)/stamps/$(2).done: $(BUILD)/$(1)/stamps/$(2).inputs
@@ -144,10 +161,10 @@ endef
 chain_stages = $(if $(2),$(eval $(call stage_rules,$(1),$(firstword $(2)),$(3)))$(call chain_stages,$(1),$(wordlist 2,99,$(2)),$(firstword $(2))))
 $(foreach level,$(LEVELS),$(call chain_stages,$(level),$(STAGES_$(level)),))
 
-layout-bem_carrier: bem_carrier-$(lastword $(STAGES_bem_carrier))
-layout-darwen_bem: darwen_bem-$(lastword $(STAGES_darwen_bem))
+$(foreach level,$(LEVELS),$(eval layout-$(level): $(level)-$(lastword $(STAGES_$(level)))))
 layout: layout-bem_carrier layout-darwen_bem
-.PHONY: layout-bem_carrier layout-darwen_bem
+layout-one-lane: layout-bem_carrier_one_lane layout-darwen_bem_one_lane
+.PHONY: $(foreach level,$(LEVELS),layout-$(level)) layout-one-lane
 
 # withdrawn macros in the netlists and in any final layout; the bad case must fail
 check-withdrawn: check-withdrawn-bad $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
@@ -304,8 +321,7 @@ path-survey-%:
 # Sign-off: early checks of the constraints on the placed DEF, and whole runs. The DEF carries
 # the stitched scan chains, so unconstrained endpoints and exceptions are judged on them too.
 # It is not remade here: a level that has not been placed fails.
-EARLY_INPUT_bem_carrier ?= $(BUILD)/bem_carrier/4_place.def
-EARLY_INPUT_darwen_bem ?= $(BUILD)/darwen_bem/4_place.def
+$(foreach level,$(LEVELS),$(eval EARLY_INPUT_$(level) ?= $(BUILD)/$(level)/4_place.def))
 SIGNOFF_ONLY ?= lock,design
 
 define signoff_rules

@@ -37,7 +37,7 @@ proc cts_figures {} {
   set arrivals {}
   foreach pin [all_registers -clock clk_sample -clock_pins] {
     set cell [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
-    if {[string match *lgcp* $cell] || [string match RM_IHPSG13_* $cell] || $cell eq "bem_carrier"} {
+    if {[string match *lgcp* $cell] || [string match RM_IHPSG13_* $cell] || $cell eq $::top(carrier_cell)} {
       continue
     }
     lappend arrivals [get_property $pin arrival_max_rise]

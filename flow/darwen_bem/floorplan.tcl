@@ -28,8 +28,8 @@ proc place_macros {} {
   # partitions
   foreach {name orientation column row} $::top(carrier_places) {
     set inst [$block findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] getName] ne "bem_carrier"} {
-      error "no bem_carrier instance $name"
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $::top(carrier_cell)} {
+      error "no $::top(carrier_cell) instance $name"
     }
     set x [expr {$column eq "west" ? 0.0 : $spine_east}]
     set y [expr {$row eq "bottom" ? 0.0 : $channel_top}]

@@ -56,7 +56,7 @@ proc macro_grids {} {
   # partitions
   # Their supply pins are TopMetal1 straps, joined from the TopMetal2 straps
   # that cross them.
-  define_pdn_grid -name carriers -macro -cells bem_carrier -voltage_domains CORE
+  define_pdn_grid -name carriers -macro -cells $::top(carrier_cell) -voltage_domains CORE
   add_pdn_connect -grid carriers -layers {TopMetal1 TopMetal2}
 
   # SRAMs

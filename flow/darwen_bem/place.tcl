@@ -1,5 +1,5 @@
 # darwen_bem placement: reset synchronizers, planned reset trees and spare cells
-source [file join $::level_dir buffer_tree.tcl]
+source [file join [file dirname [info script]] buffer_tree.tcl]
 
 proc reset_sync_cells {name} {
   return [get_cells -quiet $name.*]

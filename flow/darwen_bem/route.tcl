@@ -39,7 +39,7 @@ proc abstract_has_antenna_figures {} {
 }
 
 proc carrier_diodes {} {
-  foreach carrier [instances_of bem_carrier] {
+  foreach carrier [instances_of $::top(carrier_cell)] {
     foreach iterm [$carrier getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK}} {

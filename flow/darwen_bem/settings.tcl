@@ -1,20 +1,29 @@
 # darwen_bem layout settings
+# The one-lane derivative's settings set the values that differ in ::top first (the partition's
+# cell, spine width, die target, reset synchronizer places), and then read this file.
+proc top_default {key value} {
+  if {![info exists ::top($key)]} {
+    set ::top($key) $value
+  }
+}
+top_default carrier_cell bem_carrier
 
 # Partition views
 # The partition's own abstract is read once its flow has written it, and the
 # stand-in from early_abstract.py in build/pnr_top_scratch until then.
-set ::top(carrier_dir) build/bem_carrier
-if {![file exists $::top(carrier_dir)/bem_carrier.lef]} {
+set cell $::top(carrier_cell)
+set ::top(carrier_dir) build/$cell
+if {![file exists $::top(carrier_dir)/$cell.lef]} {
   set ::top(carrier_dir) build/pnr_top_scratch
-  puts "darwen_bem: no bem_carrier abstract yet, reading the stand-in in $::top(carrier_dir)"
+  puts "$::design: no $cell abstract yet, reading the stand-in in $::top(carrier_dir)"
 }
 set ::flow(blocks) [list [dict create \
-  lef $::top(carrier_dir)/bem_carrier.lef \
-  gds build/bem_carrier/final.gds \
+  lef $::top(carrier_dir)/$cell.lef \
+  gds build/$cell/final.gds \
   lib [dict create \
-    slow $::top(carrier_dir)/bem_carrier_slow.lib \
-    typ $::top(carrier_dir)/bem_carrier_typ.lib \
-    fast $::top(carrier_dir)/bem_carrier_fast.lib]]]
+    slow $::top(carrier_dir)/${cell}_slow.lib \
+    typ $::top(carrier_dir)/${cell}_typ.lib \
+    fast $::top(carrier_dir)/${cell}_fast.lib]]]
 
 proc lef_size {path macro} {
   set handle [open $path]
@@ -26,7 +35,8 @@ proc lef_size {path macro} {
   }
   return [list $width $height]
 }
-lassign [lef_size $::top(carrier_dir)/bem_carrier.lef bem_carrier] ::top(carrier_width) ::top(carrier_height)
+lassign [lef_size $::top(carrier_dir)/$cell.lef $cell] ::top(carrier_width) ::top(carrier_height)
+unset cell
 
 # SRAMs
 set ::top(plan_sram) RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -40,8 +50,8 @@ set ::flow(macros) [list $::top(plan_sram) $::top(terminal_sram)]
 # mirrored pins stay on the tracks. The spine is 460 um wide where the die
 # area allows it, and narrower where the partitions leave less room under
 # the 7 mm2 limit (a target of 6.98 mm2 keeps the die clear of it).
-set ::top(spine_width) 460.0
-set ::top(die_area_target) 6.98e6
+top_default spine_width 460.0
+top_default die_area_target 6.98e6
 set ::top(channel_limit) 40.0
 set ::top(track_y) 0.42
 set die_height [expr {floor((2 * $::top(carrier_height) + $::top(channel_limit)) / 3.78) * 3.78}]
@@ -85,8 +95,8 @@ set ::top(pin_edges) {
 set ::top(pin_hor_layers) {Metal3 Metal5}
 set ::top(pin_ver_layers) {Metal2 Metal4}
 # From release 1.2 the pins are those of release 1.1's DEF, which the chip's
-# floorplan places the block by.
-set ::top(frozen_pins) signoff/frozen/darwen_bem_1.1.def
+# floorplan places the block by. The derivative maps them onto its own edges.
+top_default frozen_pins signoff/frozen/darwen_bem_1.1.def
 
 # Routing
 # The column between the terminal SRAMs carries both their data buses north
@@ -133,7 +143,7 @@ set ::flow(place_density) 0.72
 # register block and bridge in the north, and beside the partitions' reset pins.
 # The fabric reset's synchronizer stands between its port and the bridge. Each tree
 # has buffers of at most eight loads, the stronger ones higher up.
-set ::top(reset_sync_places) {
+top_default reset_sync_places {
   u_reset_sample      {1480.0 1340.0}
   u_reset_sample_sync {1480.0 1346.0}
   u_reset_fabric      {1290.0 2420.0}
