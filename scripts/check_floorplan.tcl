@@ -4,12 +4,13 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 load_hooks floorplan
 
 # specification targets
+# A macro entry names its master, a pattern on the instance name (or -) and its edge.
 set targets {
   bem_carrier {
-    utilization_pct 62.0 utilization_tolerance 5.0 halo 20.0 pin_edge east
+    utilization_pct 62.0 utilization_tolerance 2.0 halo 20.0 pin_edge east
     scan_chains 4 macros {
-      {RM_IHPSG13_1P_512x32_c2_bm_bist 0 north}
-      {RM_IHPSG13_1P_512x32_c2_bm_bist 1 south}
+      {RM_IHPSG13_1P_512x32_c2_bm_bist {g_lane\[0\]} north}
+      {RM_IHPSG13_1P_512x32_c2_bm_bist {g_lane\[1\]} south}
       {RM_IHPSG13_1P_64x64_c2_bm_bist - west}
     }
   }
@@ -19,6 +20,24 @@ set targets {
       {RM_IHPSG13_1P_256x64_c2_bm_bist south}
     }
   }
+  bem_carrier_one_lane {
+    utilization_pct 62.0 utilization_tolerance 2.0 halo 20.0 pin_edge east
+    scan_chains 4 macros {
+      {RM_IHPSG13_1P_512x32_c2_bm_bist {g_bank\[0\]} north}
+      {RM_IHPSG13_1P_512x32_c2_bm_bist {g_bank\[1\]} south}
+      {RM_IHPSG13_1P_64x64_c2_bm_bist - west}
+    }
+  }
+  darwen_bem_one_lane {
+    halo 20.0 scan_chains 4 pin_room 40.0 pin_order 1 upright {
+      {RM_IHPSG13_1P_512x32_c2_bm_bist north}
+      {RM_IHPSG13_1P_256x64_c2_bm_bist south}
+    }
+  }
+}
+# a test case may move the utilization target (FLOW_SETTINGS)
+if {[info exists ::check_utilization_pct] && [dict exists $targets $::design utilization_pct]} {
+  dict set targets $::design utilization_pct $::check_utilization_pct
 }
 if {![dict exists $targets $::design]} {
   puts "check_floorplan: no targets for $::design"
@@ -26,16 +45,47 @@ if {![dict exists $targets $::design]} {
 }
 set target [dict get $targets $::design]
 
+# Pending rows flow/LEVEL:floorplan:ITEM hold a miss open with their reason, and a row that
+# covers no miss fails.
+set pending {}
+set pending_file signoff/pending
+if {[info exists ::env(FLOORPLAN_PENDING)] && $::env(FLOORPLAN_PENDING) ne ""} {
+  set pending_file $::env(FLOORPLAN_PENDING)
+}
+if {[file exists $pending_file]} {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] \n] {
+    set line [string trim $line]
+    if {![regexp {^flow/(\S+):floorplan:(\S+)\s*(.*)$} $line -> level item reason]} {
+      continue
+    }
+    if {[string match $level $::design]} {
+      lappend pending [dict create key "flow/$level:floorplan:$item" item $item reason $reason used 0]
+    }
+  }
+  close $handle
+}
+
 set passed 0
 set failed 0
+set opened 0
 proc result {name ok detail} {
   if {$ok} {
     incr ::passed
     puts "PASS $name: $detail"
-  } else {
-    incr ::failed
-    puts "FAIL $name: $detail"
+    return
   }
+  for {set index 0} {$index < [llength $::pending]} {incr index} {
+    set row [lindex $::pending $index]
+    if {[string match [dict get $row item] $name] && [dict get $row reason] ne ""} {
+      lset ::pending $index [dict set row used 1]
+      incr ::opened
+      puts "OPEN $name: $detail, pending [dict get $row key]"
+      return
+    }
+  }
+  incr ::failed
+  puts "FAIL $name: $detail"
 }
 
 # the design: a stage's database, or a DEF
@@ -52,6 +102,9 @@ if {[file extension $layout] eq ".def"} {
   read_lef $::flow(cell_lef)
   foreach macro $::flow(macros) {
     read_lef [macro_view $macro lef]
+  }
+  foreach block_view $::flow(blocks) {
+    read_lef [dict get $block_view lef]
   }
   read_def $layout
 } else {
@@ -163,10 +216,10 @@ proc core_edge {inst} {
 
 array set facing {north south south north east west west east}
 foreach expected [expr {[dict exists $target macros] ? [dict get $target macros] : {}}] {
-  lassign $expected master lane edge
+  lassign $expected master pattern edge
   set found 0
   foreach inst [instances_of $master] {
-    if {$lane ne "-" && [lane_of $inst] != $lane} {
+    if {$pattern ne "-" && ![regexp -- $pattern [string map {\\ ""} [$inst getName]]]} {
       continue
     }
     incr found
@@ -178,7 +231,7 @@ foreach expected [expr {[dict exists $target macros] ? [dict get $target macros]
     result macro_$name [expr {$inside && $at_edge eq $edge && $side eq $facing($edge)}] \
       "[$inst getOrient] on the $at_edge edge (target $edge), pins facing $side (target $facing($edge))"
   }
-  result macro_count_${master}_$lane [expr {$found > 0}] "$found placed"
+  result macro_count_${master}_[string map {\\ "" \[ "" \] ""} $pattern] [expr {$found > 0}] "$found placed"
 }
 
 # Upright SRAMs in the spine, in their half of the die, pins facing the
@@ -200,6 +253,108 @@ foreach expected [expr {[dict exists $target upright] ? [dict get $target uprigh
       "[$inst getOrient] in the $at_half half (target upright, $half), pins facing $side (target $toward)"
   }
   result macro_count_$master [expr {$found > 0}] "$found placed"
+}
+
+# Room in front of each partition's pins: no SRAM keep-out within pin_room of the stretch of
+# the partition's edge that its pins take, so that the spine's cells and wires can reach them.
+if {[dict exists $target pin_room]} {
+  set room [dict get $target pin_room]
+  set sram_keepouts {}
+  foreach master $::flow(macros) {
+    foreach inst [instances_of $master] {
+      set box [$inst getBBox]
+      lappend sram_keepouts [list [$inst getName] [expr {[um [$box xMin]] - $halo}] [expr {[um [$box yMin]] - $halo}] \
+                                  [expr {[um [$box xMax]] + $halo}] [expr {[um [$box yMax]] + $halo}]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $::flow(macros)} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin_box [$iterm getBBox]
+      lappend xs [um [$pin_box xMin]] [um [$pin_box xMax]]
+      lappend ys [um [$pin_box yMin]] [um [$pin_box yMax]]
+    }
+    set side [pin_side $inst]
+    set box [$inst getBBox]
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    switch $side {
+      east  {set front [list [um [$box xMax]] $y0 [expr {[um [$box xMax]] + $room}] $y1]}
+      west  {set front [list [expr {[um [$box xMin]] - $room}] $y0 [um [$box xMin]] $y1]}
+      north {set front [list $x0 [um [$box yMax]] $x1 [expr {[um [$box yMax]] + $room}]]}
+      south {set front [list $x0 [expr {[um [$box yMin]] - $room}] $x1 [um [$box yMin]]]}
+      default {set front {0 0 0 0}}
+    }
+    lassign $front fx0 fy0 fx1 fy1
+    set blocking {}
+    foreach keepout $sram_keepouts {
+      lassign $keepout name kx0 ky0 kx1 ky1
+      if {$kx1 > $fx0 + 0.001 && $kx0 < $fx1 - 0.001 && $ky1 > $fy0 + 0.001 && $ky0 < $fy1 - 0.001} {
+        lappend blocking $name
+      }
+    }
+    result pin_room_[$inst getName] [expr {$side ne "none" && ![llength $blocking]}] \
+      [format "pins on the %s edge over %.1f to %.1f um, %s in the %.0f um before them" $side \
+         [expr {$side in {east west} ? $y0 : $x0}] [expr {$side in {east west} ? $y1 : $x1}] \
+         [expr {[llength $blocking] ? "keep-outs of [join $blocking {, }]" : "no SRAM keep-out"}] $room]
+  }
+}
+
+# The derivative's pins keep release 1.1's edges and order along each edge.
+proc pin_edges_in_order {pins width height} {
+  set edges [dict create north {} south {} east {} west {}]
+  foreach {name x y} $pins {
+    set edge [lindex [lsort -real -index 1 [list [list west $x] [list east [expr {$width - $x}]] \
+      [list south $y] [list north [expr {$height - $y}]]]] 0 0]
+    dict lappend edges $edge [list $name [expr {$edge in {north south} ? $x : $y}]]
+  }
+  dict for {edge items} $edges {
+    dict set edges $edge [lmap item [lsort -real -index 1 $items] {lindex $item 0}]
+  }
+  return $edges
+}
+if {[dict exists $target pin_order]} {
+  set handle [open $::top(mapped_pins)]
+  set text [read $handle]
+  close $handle
+  regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $text -> old_width old_height
+  set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+  set old_pins {}
+  foreach {match name x0 y0 x1 y1 x y} [regexp -all -inline -- $pattern $text] {
+    lappend old_pins $name [expr {$x + ($x0 + $x1) / 2.0}] [expr {$y + ($y0 + $y1) / 2.0}]
+  }
+  set new_pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$bterm getBBox]
+    lappend new_pins [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set old_edges [pin_edges_in_order $old_pins $old_width $old_height]
+  set new_edges [pin_edges_in_order $new_pins [$die xMax] [$die yMax]]
+  foreach edge {north east south west} {
+    set old [dict get $old_edges $edge]
+    set new [dict get $new_edges $edge]
+    set first ""
+    for {set index 0} {$index < max([llength $old], [llength $new])} {incr index} {
+      if {[lindex $old $index] ne [lindex $new $index]} {
+        set first "first difference at place $index: [lindex $old $index] against [lindex $new $index]"
+        break
+      }
+    }
+    result pin_order_$edge [expr {$first eq "" && [llength $old] > 0}] \
+      "[llength $new] pins on the $edge edge, release 1.1 had [llength $old] in this order $first"
+  }
 }
 
 # pins: on their edge and span, each interface group in one run
@@ -373,7 +528,13 @@ foreach inst [$block getInsts] {
 result scan_chains [expr {$good_chains == [dict get $target scan_chains] && $chained == $flops && $flops > 0}] \
   "$good_chains sound chains of [dict get $target scan_chains], holding $chained of $flops scan flops; $spare_flops spare flops with a tied clock outside them"
 
-puts "check_floorplan: $passed passed, $failed failed"
+foreach row $pending {
+  if {![dict get $row used]} {
+    result pending 0 "row [dict get $row key] covers no miss, or gives no reason"
+  }
+}
+
+puts "check_floorplan: $passed passed, $opened open, $failed failed"
 if {$failed} {
   exit 1
 }

@@ -63,6 +63,10 @@ def number(text):
     return value if math.isfinite(value) else None
 
 
+# rows of the floorplan check, which reads the same file
+OTHER_CHECKS = {"floorplan"}
+
+
 def read_pending(path, level):
     """The flow rows of this level, keyed flow/LEVEL:CHECK or flow/LEVEL:CHECK:REPORT.
 
@@ -115,7 +119,7 @@ def main():
     for row in rows:
         if not row["reason"]:
             result("FAIL", "pending", f"row {row['key']} gives no reason")
-        if row["check"] not in {bar[0] for bar in BARS}:
+        if row["check"] not in {bar[0] for bar in BARS} | OTHER_CHECKS:
             result("FAIL", "pending", f"row {row['key']} names no check of this script")
 
     def judged_from(report, first):

@@ -7,6 +7,12 @@ synth = "build/darwen_bem_one_lane/synth.v"
 def = "build/darwen_bem_one_lane/final.def"
 gds = "build/darwen_bem_one_lane/final.gds"
 
+# Estimate before the first whole run: release 1.4's top (47.39 mW) less four times the
+# partitions' difference (8.56 to about 5.9 mW), about 36.8 mW, with 5% added
+[[goal]]
+figure = "power_mw"
+max = 38.6
+
 # the hardened partition, from its own layout
 [[macro]]
 name = "bem_carrier_one_lane"

@@ -1,0 +1,2 @@
+# darwen_bem_one_lane pdn: as release 1.4's top
+source [file join $::flow_dir darwen_bem pdn.tcl]
