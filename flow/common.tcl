@@ -71,6 +71,8 @@ set ::flow(sram_clock_pin) A_CLK
 set ::flow(read_skew_masters) {RM_IHPSG13_1P_512x32_c2_bm_bist}
 set ::flow(sram_read_skew) 0.12
 set ::flow(sram_skew_buffer) sg13g2_buf_8
+set ::flow(read_skew_rebalance) 0
+set ::flow(read_skew_max_padding) 6
 set ::flow(cts_cluster_size) 8
 set ::flow(cts_cluster_diameter) 60
 set ::flow(cts_buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -698,6 +700,10 @@ proc build_read_skew {} {
       set sram [$inst getName]
       set group [dict get $::sram_clock_buffers $sram]
       set group_net [get_nets -of_objects [get_pins -of_objects [get_cells $group] -filter "direction==output"]]
+      if {$::flow(read_skew_rebalance)} {
+        estimate_parasitics -placement
+        set balanced [register_mean_arrival [sram_output_registers $sram]]
+      }
 
       # the tree's buffers below the SRAM's own buffer
       set buffers {}
@@ -740,8 +746,43 @@ proc build_read_skew {} {
         incr count
       }
       puts "$sram: [llength $buffers] tree buffers taken out, [llength $registers] output registers behind $count skew buffers"
+      if {$::flow(read_skew_rebalance)} {
+        rebalance_read_skew $sram $group $balanced
+      }
     }
   }
+}
+
+proc register_mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [pin_clock_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Taking out the subtree leaves the SRAM's clock pin ahead of the balanced tree by that
+# subtree's delay, 0.15 to 0.35 ns in release 1.4, which the tree builder never sees again.
+# Buffers in front of the SRAM's own buffer bring its clock pin back to the latency that its
+# registers had in the balanced tree, so only the skew buffer's offset remains.
+proc rebalance_read_skew {sram group balanced} {
+  set tolerance [expr {$::flow(cts_max_skew) / 2.0}]
+  set name [string map {\\ "" [ _ ] _ . _} $sram]
+  set added 0
+  estimate_parasitics -placement
+  set arrival [pin_clock_arrival $sram/$::flow(sram_clock_pin)]
+  while {$arrival < $balanced - $tolerance && $added < $::flow(read_skew_max_padding)} {
+    set input [get_pins -of_objects [get_cells $group] -filter "direction==input"]
+    unset_dont_touch [get_cells $group]
+    set buffer [insert_buffer -buffer_cell $::flow(sram_skew_buffer) -load_pins $input \
+      -buffer_name ${name}_balance$added -net_name ${name}_balance$added]
+    set_dont_touch $buffer
+    set_dont_touch [get_cells $group]
+    incr added
+    estimate_parasitics -placement
+    set arrival [pin_clock_arrival $sram/$::flow(sram_clock_pin)]
+  }
+  puts [format "%s: %d balance buffers, clock pin at %.3f ns against %.3f ns balanced" $sram $added $arrival $balanced]
 }
 
 proc pin_clock_arrival {pin} {

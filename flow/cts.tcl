@@ -14,6 +14,7 @@ set ::clock_tree_built 1
 read_sdc [flow_sdc]
 set_propagated_clock [all_clocks]
 build_read_skew
+hook balance_blocks
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::flow(setup_margin)
 repair_hold

@@ -11,3 +11,8 @@ set ::flow(core_area) {10.08 11.34 794.40 952.56}
 
 # Pins: release 1.4's groups and order, from the north end down over 540 um
 set ::flow(pin_span) {945.0 405.0}
+
+# Clock tree
+# The SRAM groups that the read-port skew takes out of the balanced tree are brought back to
+# its latency (specification, section One-lane derivative).
+set ::flow(read_skew_rebalance) 1

@@ -27,3 +27,8 @@ unset ::top(frozen_pins)
 # half, each 100 um from the spine's edge, so that no keep-out lies in front of the lower
 # partitions' pins.
 set ::top(terminal_edge_room) 100.0
+
+# Clock tree
+# The SRAM groups that the read-port skew takes out of the balanced tree are brought back to
+# its latency (specification, section One-lane derivative).
+set ::flow(read_skew_rebalance) 1
