@@ -442,3 +442,50 @@ A waveform read of a lane number of ``LANES`` or more touches no SRAM. It ends
 with ``wave_done`` and a zero ``wave_rdata``, so the next request can go out.
 The top never sends one, since its address map ends such an AHB read with
 ERROR.
+
+One-lane derivative
+-------------------
+
+Release 1.5's one-lane derivative (``darwen_bem_one_lane``, with four partitions
+``bem_carrier_one_lane``) has the ports, pins, registers and address map of
+``darwen_bem``. It plays one burst at a time on each carrier, and the host sees
+the differences below. No register states the lane count. Software can tell
+the products apart by a read of lane 1's waveform window, which ends with ERROR
+in the derivative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``darwen_bem`` (two lanes)
+     - ``darwen_bem_one_lane``
+   * - bursts playing at once
+     - up to 8, two on each carrier
+     - up to 4, one on each carrier
+   * - waveform read of lane 1, 0x11000 + 0x4000 c + 4k
+     - word k of lane 1 of carrier c
+     - ERROR, like any lane number of ``LANES`` or more
+   * - ``STATUS`` bits 11:0
+     - lane active at bit 3c + l, bits 3c + 2 read as zero
+     - lane active at bit 3c, bits 3c + 1 and 3c + 2 read as zero
+   * - ``COLLISION_COUNT``
+     - a burst whose carrier has both lanes busy at its start, or whose
+       ``contention`` start falls before either lane's ``busy_until``
+     - a burst whose carrier's lane is busy at its start, or whose
+       ``contention`` start falls before the lane's ``busy_until``
+   * - partition ``sum_i``, ``sum_q``
+     - 17 bits
+     - 16 bits
+   * - partition ``lane_active``
+     - 2 bits
+     - 1 bit
+
+Where requests meet, the derivative differs only when two bursts of one carrier
+overlap. The later one is then dropped and counted in ``COLLISION_COUNT``, where
+release 1.4 would play it on lane 1. A waveform write still goes to every lane,
+which is the one lane of each carrier, and the write and read of one bank meet
+as in release 1.4.
+
+The partition's ``desc_lane`` must be below ``LANES``, so it is always 0 in
+``bem_carrier_one_lane``. The top never sends another lane number, since its
+scheduler assigns only lanes that exist.

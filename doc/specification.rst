@@ -1081,6 +1081,124 @@ and supply pins on TopMetal1. The top adds TopMetal2 across the die. The static
 IR drop limit of 3% per rail is shared, 1.5% inside a partition and 1.5% at the
 top.
 
+One-lane derivative
+-------------------
+
+Release 1.5 adds a lower-cost product beside release 1.4: the same RTL with one
+lane in each carrier. It is built with the define ``BEM_ONE_LANE``, which sets
+``LANES`` to 1 in the package and names the cells ``darwen_bem_one_lane`` (top)
+and ``bem_carrier_one_lane`` (partition, instances ``u_carrier0`` to
+``u_carrier3``), so that both products' views can sit in one library. Without
+the define the RTL gives release 1.4's netlists byte for byte. Clocks, resets,
+modes, registers and ports keep their names, and every port keeps its width
+except at the partition, where ``lane_active`` has one bit and the lane sums
+``sum_i`` and ``sum_q`` have 16.
+
+Function
+~~~~~~~~
+
+Each carrier plays one burst at a time, so up to four bursts play at once. A
+burst whose carrier's lane is still busy at its assignment is dropped and
+counted as a collision, exactly as in release 1.4 when both lanes are busy.
+The lane-busy gap, the latencies (start 24 cycles, fetch 3), the sample rate
+and the DAC stream are release 1.4's. The host sees the differences listed in
+*Darwen-BEM interface*, section One-lane derivative.
+
+Floorplan
+~~~~~~~~~
+
+.. list-table:: Floorplan of the one-lane derivative
+   :header-rows: 1
+
+   * - block
+     - outline
+     - arrangement
+   * - ``bem_carrier_one_lane``
+     - 804.48 x 965.16 um (0.776 mm2, 1.2:1)
+     - the lane's even bank along the north edge and its odd bank along the
+       south edge, pins facing the fetch between them; the 64x64 queue upright
+       along the west (outer) edge; every pin on the east edge, from 945 um
+       down, in release 1.4's groups and order
+   * - spine
+     - 600 um wide
+     - release 1.4's units; the plan RAM upright at the north against the
+       spine's west edge; the two 256x64 terminal RAMs upright in the middle of
+       the south half, 100 um inside the spine's edges, pins facing each other
+       across a 162 um column
+   * - die
+     - 2,208.96 x 1,969.38 um (4.35 mm2)
+     - the right-hand pair mirrored; a 39.06 um channel between the stacked
+       partitions; release 1.1's pins on the same edges in the same order,
+       moved with the die's centre lines by whole track pitches
+
+The outline was derived from a placed trial. At the architecture's estimate of
+about 800 x 965 um, laid on the 0.42 um track and 3.78 um row grids with
+release 1.4's core margins, the partition placed at 61.6% (292,839 um2 of cells
+over 475,570 um2 free of macros and halos), within 0.4 points of the 62%
+target, so the trial outline was kept. It finishes at 63.9% after the tree and
+repair. The die follows from two partitions and the channel in height and two
+partitions and the spine in width. It is under the 4.5 mm2 limit.
+
+A lower partition's pins take 562 to 945 um of its east edge. In release 1.4
+the terminal RAMs stand 2 um from the spine's edges and reach 884 um, which
+would put their 20 um keep-outs in front of those pins. In the derivative they
+stand 100 um inside the edges, and the floorplan check holds every SRAM
+keep-out out of the 40 um in front of each partition's pins. The plan RAM keeps
+release 1.4's place, since the upper partitions' pins end at 1,408 um and its
+keep-out starts at 1,523 um.
+
+Size
+~~~~
+
+.. list-table:: Size of the one-lane derivative
+   :header-rows: 1
+
+   * - level
+     - estimate, synthesized
+     - synthesized
+     - placed at the trial
+   * - ``bem_carrier_one_lane``, one copy
+     - about 16,900
+     - 16,809
+     - 18,687
+   * - ``darwen_bem_one_lane``, own cells
+     - about 23,000
+     - 22,696
+     - 26,905
+
+Placed cells here are the trial's instances at placement less macros and
+partitions. The final counts are sign-off's ``placed_cells`` (section Size
+gives release 1.4's).
+
+Clock tree
+~~~~~~~~~~
+
+The derivative keeps release 1.4's speed grade and its read-port measures: the
+512x32 output registers are ``sg13g2_sdfbbp_1``, one ``sg13g2_buf_8`` after the
+macro, and synthesis builds the sample clock's logic 0.54 ns inside the period.
+Its trees add two steps that release 1.4 lacks (runs/clock-spread-1.rst). In
+release 1.4 each 512x32 group lost the depth of the subtree that was taken out
+to build the skew and arrived 0.15 to 0.35 ns ahead of the balanced tree,
+which doubled the flat skew to 0.527 ns. The derivative puts buffers in front of
+each group's own buffer until its clock pin is back at the balanced latency.
+At the top, the tree builder lines up a partition's latest register with the
+top's earliest, so the derivative also puts a buffer in front of each
+partition's clock pin until the middle of the partition's insertion delay meets
+the mean latency of the top's registers. The flat skew is then 0.298 ns at the
+slow corner, against the limit of 0.7 ns, with 0.2 ns at each SRAM as the local
+limit.
+
+Power
+~~~~~
+
+The top's own idle power (6.36 mW in release 1.4) does not shrink with the
+lanes, so the ratio of idle to full load rises with one lane. The derivative's
+full load is its own workload. It keeps each of its four lanes at least as busy
+as release 1.4's workload keeps lane 0, and it is stated with the figures in
+section Full load of the one-lane derivative. Idle over full load is held to
+the specification's 15%. Release 1.4's own bar of 10% does not bind the
+derivative.
+
 RTL freeze
 ----------
 
