@@ -1205,4 +1205,25 @@ RTL freeze
 The RTL was frozen at commit 9142de4, when every bench run passed and the bench
 reached 99.1% of lines and 98.4% of branches (runs/signoff-carrier-1.rst). A
 later change to the RTL needs a reason from a report, a review finding or a
-failing test, and is listed here with it. None has been made since.
+failing test, and is listed here with it.
+
+.. list-table:: Changes to the RTL after the freeze
+   :header-rows: 1
+
+   * - release
+     - change
+     - reason
+   * - 1.1
+     - ``CTRL.SWAP_IQ`` and ``CTRL.INVERT_Q`` at the DAC port
+     - section Combiner
+   * - 1.2
+     - clock gates of the top
+     - section Clocks and power
+   * - 1.3
+     - ``STATUS.SAT_SEEN``
+     - section Clip indicator
+   * - 1.5
+     - the define ``BEM_ONE_LANE`` in the package, the partition and the top,
+       which sets ``LANES`` to 1 and names the derivative's cells; without it,
+       synthesis gives release 1.4's netlists byte for byte
+     - section One-lane derivative

@@ -783,6 +783,9 @@ proc rebalance_read_skew {sram group balanced} {
     set arrival [pin_clock_arrival $sram/$::flow(sram_clock_pin)]
   }
   puts [format "%s: %d balance buffers, clock pin at %.3f ns against %.3f ns balanced" $sram $added $arrival $balanced]
+  if {$arrival < $balanced - $tolerance} {
+    error "$sram is still [format %.3f [expr {$balanced - $arrival}]] ns ahead of the balanced tree after $added buffers"
+  }
 }
 
 proc pin_clock_arrival {pin} {

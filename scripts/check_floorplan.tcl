@@ -146,7 +146,7 @@ if {[dict exists $target utilization_pct]} {
   set goal [dict get $target utilization_pct]
   set tolerance [dict get $target utilization_tolerance]
   result utilization [expr {abs($utilization - $goal) <= $tolerance}] \
-    [format "%.1f%% (%.0f um2 of cells over %.0f um2 free of macros and halos), target %.0f%% within %.0f" \
+    [format "%.2f%% (%.0f um2 of cells over %.0f um2 free of macros and halos), target %.1f%% within %.1f" \
        $utilization $cells $free $goal $tolerance]
 } else {
   puts [format "utilization: %.1f%% (%.0f um2 of cells over %.0f um2), no target at this level" \
@@ -287,11 +287,12 @@ if {[dict exists $target pin_room]} {
     set x1 [tcl::mathfunc::max {*}$xs]
     set y0 [tcl::mathfunc::min {*}$ys]
     set y1 [tcl::mathfunc::max {*}$ys]
+    # the pins' stretch, widened by the room at each end
     switch $side {
-      east  {set front [list [um [$box xMax]] $y0 [expr {[um [$box xMax]] + $room}] $y1]}
-      west  {set front [list [expr {[um [$box xMin]] - $room}] $y0 [um [$box xMin]] $y1]}
-      north {set front [list $x0 [um [$box yMax]] $x1 [expr {[um [$box yMax]] + $room}]]}
-      south {set front [list $x0 [expr {[um [$box yMin]] - $room}] $x1 [um [$box yMin]]]}
+      east  {set front [list [um [$box xMax]] [expr {$y0 - $room}] [expr {[um [$box xMax]] + $room}] [expr {$y1 + $room}]]}
+      west  {set front [list [expr {[um [$box xMin]] - $room}] [expr {$y0 - $room}] [um [$box xMin]] [expr {$y1 + $room}]]}
+      north {set front [list [expr {$x0 - $room}] [um [$box yMax]] [expr {$x1 + $room}] [expr {[um [$box yMax]] + $room}]]}
+      south {set front [list [expr {$x0 - $room}] [expr {[um [$box yMin]] - $room}] [expr {$x1 + $room}] [um [$box yMin]]]}
       default {set front {0 0 0 0}}
     }
     lassign $front fx0 fy0 fx1 fy1
@@ -310,15 +311,17 @@ if {[dict exists $target pin_room]} {
 }
 
 # The derivative's pins keep release 1.1's edges and order along each edge.
+# Each pin as name/layer/width/height, in order along its edge; pins at one place keep the
+# order of their names.
 proc pin_edges_in_order {pins width height} {
   set edges [dict create north {} south {} east {} west {}]
-  foreach {name x y} $pins {
+  foreach {name x y shape} $pins {
     set edge [lindex [lsort -real -index 1 [list [list west $x] [list east [expr {$width - $x}]] \
       [list south $y] [list north [expr {$height - $y}]]]] 0 0]
-    dict lappend edges $edge [list $name [expr {$edge in {north south} ? $x : $y}]]
+    dict lappend edges $edge [list $name/$shape [expr {$edge in {north south} ? $x : $y}]]
   }
   dict for {edge items} $edges {
-    dict set edges $edge [lmap item [lsort -real -index 1 $items] {lindex $item 0}]
+    dict set edges $edge [lmap item [lsort -real -index 1 [lsort -dictionary -index 0 $items]] {lindex $item 0}]
   }
   return $edges
 }
@@ -327,10 +330,11 @@ if {[dict exists $target pin_order]} {
   set text [read $handle]
   close $handle
   regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $text -> old_width old_height
-  set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+  set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
   set old_pins {}
-  foreach {match name x0 y0 x1 y1 x y} [regexp -all -inline -- $pattern $text] {
-    lappend old_pins $name [expr {$x + ($x0 + $x1) / 2.0}] [expr {$y + ($y0 + $y1) / 2.0}]
+  foreach {match name layer x0 y0 x1 y1 x y} [regexp -all -inline -- $pattern $text] {
+    lappend old_pins $name [expr {$x + ($x0 + $x1) / 2.0}] [expr {$y + ($y0 + $y1) / 2.0}] \
+      $layer/[expr {$x1 - $x0}]/[expr {$y1 - $y0}]
   }
   set new_pins {}
   foreach bterm [$block getBTerms] {
@@ -338,7 +342,9 @@ if {[dict exists $target pin_order]} {
       continue
     }
     set box [$bterm getBBox]
-    lappend new_pins [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    lappend new_pins [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] \
+      $layer/[$box getDX]/[$box getDY]
   }
   set old_edges [pin_edges_in_order $old_pins $old_width $old_height]
   set new_edges [pin_edges_in_order $new_pins [$die xMax] [$die yMax]]
@@ -353,7 +359,7 @@ if {[dict exists $target pin_order]} {
       }
     }
     result pin_order_$edge [expr {$first eq "" && [llength $old] > 0}] \
-      "[llength $new] pins on the $edge edge, release 1.1 had [llength $old] in this order $first"
+      "[llength $new] pins on the $edge edge, release 1.1 had [llength $old] in this order, on the same layers and of the same sizes $first"
   }
 }
 

@@ -53,5 +53,8 @@ proc balance_blocks {} {
     }
     puts [format "%s/clk_sample: %d balance buffers, %.3f ns against %.3f ns (top's mean less %.3f ns inside)" \
       $name $added $arrival $target $insertion]
+    if {$arrival < $target - $tolerance} {
+      error "$name/clk_sample is still [format %.3f [expr {$target - $arrival}]] ns early after $added buffers"
+    }
   }
 }
