@@ -1,13 +1,20 @@
 # Release 1.3's top in lockstep with the RTL in rtl/, and the release tests, included by the Makefile
 
-LOCKSTEP := $(BUILD)/lockstep
+LOCKSTEP := $(BUILD)/lockstep$(SUFFIX)
 LOCKSTEP_RELEASE ?= c6259ee
+LOCKSTEP_RELEASE_DESIGN := designs/darwen_bem.json
 LOCKSTEP_PREFIX := ref13_
 LOCKSTEP_PERIOD_NS := 7.142
 
 # The design may deliver the DAC stream (dac_i, dac_q, dac_valid) this many sample cycles
 # after the reference. Every other output is still compared in every cycle.
 LOCKSTEP_DAC_OFFSET ?= 0
+
+# Lanes a carrier in the reference. The derivative is held to release 1.3 built with one lane,
+# set in the extracted package; release 1.4 to release 1.3 as it stands.
+LOCKSTEP_LANES_two_lane :=
+LOCKSTEP_LANES_one_lane := 1
+LOCKSTEP_LANES ?= $(LOCKSTEP_LANES_$(PRODUCT))
 
 # release 1.3's sources
 
@@ -16,11 +23,16 @@ LOCKSTEP_DAC_OFFSET ?= 0
 # elaborate side by side. The rename runs over whole words only.
 $(LOCKSTEP)/ref/files.txt: FORCE
 	@rm -rf $(LOCKSTEP)/ref && mkdir -p $(LOCKSTEP)/ref/source
-	@git show $(LOCKSTEP_RELEASE):$(BENCH_DESIGN) \
+	@git show $(LOCKSTEP_RELEASE):$(LOCKSTEP_RELEASE_DESIGN) \
 	| $(PYTHON) -c 'import json, sys; print("\n".join(json.load(sys.stdin)["files"]))' > $(LOCKSTEP)/ref/sources.txt
 	@while read -r file; do \
 	    git show $(LOCKSTEP_RELEASE):$$file > $(LOCKSTEP)/ref/source/$$(basename $$file) || exit 1; \
 	done < $(LOCKSTEP)/ref/sources.txt
+	$(if $(LOCKSTEP_LANES),@test $$(grep -c 'localparam int LANES = [0-9]*;' $(LOCKSTEP)/ref/source/bem_pkg.sv) -eq 1 \
+	    || { echo "lockstep: release $(LOCKSTEP_RELEASE)'s package has no single LANES line"; exit 1; })
+	$(if $(LOCKSTEP_LANES),@sed -i 's/localparam int LANES = [0-9]*;/localparam int LANES = $(LOCKSTEP_LANES);/' $(LOCKSTEP)/ref/source/bem_pkg.sv)
+	$(if $(LOCKSTEP_LANES),@grep -q 'localparam int LANES = $(LOCKSTEP_LANES);' $(LOCKSTEP)/ref/source/bem_pkg.sv \
+	    && echo "release $(LOCKSTEP_RELEASE): LANES set to $(LOCKSTEP_LANES)")
 	@sed -nE 's/^[[:space:]]*(module|package)[[:space:]]+([A-Za-z_][A-Za-z0-9_]*).*/\2/p' $(LOCKSTEP)/ref/source/*.sv \
 	| sort -u > $(LOCKSTEP)/ref/names.txt
 	@sed 's/.*/s\/\\b&\\b\/$(LOCKSTEP_PREFIX)&\/g/' $(LOCKSTEP)/ref/names.txt > $(LOCKSTEP)/ref/rename.sed
@@ -73,9 +85,9 @@ endef
 
 $(LOCKSTEP)/runs/%.log: $(LOCKSTEP)/ref/files.txt FORCE
 	@test -n "$(call lockstep_plusargs,$*)" || { echo "lockstep: no bench run named $*"; exit 1; }
-	$(call bench_run,$(LOCKSTEP)/runs,$(call lockstep_files,$(call design_files,darwen_bem)),lockstep_tb,$(call lockstep_args,$*,$(LOCKSTEP_DAC_OFFSET)),$*)
+	$(call bench_run,$(LOCKSTEP)/runs,$(call lockstep_files,$(call design_files,$(TOP))),lockstep_tb,$(call lockstep_args,$*,$(LOCKSTEP_DAC_OFFSET)),$*)
 
-.PHONY: lockstep lockstep-bad lockstep-offset-bad
+.PHONY: lockstep lockstep-bad lockstep-offset-bad lockstep-lanes-bad
 lockstep: $(foreach run,$(lockstep_run_names),$(LOCKSTEP)/runs/$(run).log)
 	@names="$(lockstep_run_names)"; set -- $$names; \
 	[ $$# -eq $(lockstep_run_count) ] && [ $$(printf '%s\n' $$names | sort -u | wc -l) -eq $(lockstep_run_count) ] \
@@ -87,11 +99,11 @@ lockstep: $(foreach run,$(lockstep_run_names),$(LOCKSTEP)/runs/$(run).log)
 # Only dac_controls drives Q to -32768 with INVERT_Q set, so that run is the one that must fail.
 LOCKSTEP_BAD := $(LOCKSTEP)/bad
 LOCKSTEP_BAD_RUN := test_dac_controls
-lockstep-bad: $(LOCKSTEP)/ref/files.txt lockstep-offset-bad
+lockstep-bad: $(LOCKSTEP)/ref/files.txt lockstep-offset-bad lockstep-lanes-bad
 	@mkdir -p $(LOCKSTEP_BAD)
 	sed -f tests/cases/lockstep_invert_wraps.sed rtl/bem_combiner.sv > $(LOCKSTEP_BAD)/bem_combiner.sv
 	cmp -s rtl/bem_combiner.sv $(LOCKSTEP_BAD)/bem_combiner.sv && { echo "lockstep bad case: the fault did not apply"; exit 1; } || true
-	$(call bench_run,$(LOCKSTEP_BAD),$(call lockstep_files,$(patsubst rtl/bem_combiner.sv,$(LOCKSTEP_BAD)/bem_combiner.sv,$(call design_files,darwen_bem))),lockstep_tb,$(call lockstep_args,$(LOCKSTEP_BAD_RUN),$(LOCKSTEP_DAC_OFFSET)),$(LOCKSTEP_BAD_RUN))
+	$(call bench_run,$(LOCKSTEP_BAD),$(call lockstep_files,$(patsubst rtl/bem_combiner.sv,$(LOCKSTEP_BAD)/bem_combiner.sv,$(call design_files,$(TOP)))),lockstep_tb,$(call lockstep_args,$(LOCKSTEP_BAD_RUN),$(LOCKSTEP_DAC_OFFSET)),$(LOCKSTEP_BAD_RUN))
 	@status=0; $(call lockstep_verdict,$(LOCKSTEP_BAD),$(LOCKSTEP_BAD_RUN)) || status=$$?; \
 	grep -q '^LOCKSTEP FAIL' $(LOCKSTEP_BAD)/$(LOCKSTEP_BAD_RUN).log && [ $$status -ne 0 ] \
 	    || { echo "lockstep bad case: not refused"; exit 1; }
@@ -103,7 +115,7 @@ lockstep-bad: $(LOCKSTEP)/ref/files.txt lockstep-offset-bad
 LOCKSTEP_OFFSET_BAD := $(LOCKSTEP)/offset_bad
 LOCKSTEP_OFFSET_BAD_RUN := test_dac_controls
 lockstep-offset-bad: $(LOCKSTEP)/ref/files.txt
-	$(call bench_run,$(LOCKSTEP_OFFSET_BAD),$(call lockstep_files,$(call design_files,darwen_bem)),lockstep_tb,$(call lockstep_args,$(LOCKSTEP_OFFSET_BAD_RUN),$(shell echo $$(($(LOCKSTEP_DAC_OFFSET) + 1)))),$(LOCKSTEP_OFFSET_BAD_RUN))
+	$(call bench_run,$(LOCKSTEP_OFFSET_BAD),$(call lockstep_files,$(call design_files,$(TOP))),lockstep_tb,$(call lockstep_args,$(LOCKSTEP_OFFSET_BAD_RUN),$(shell echo $$(($(LOCKSTEP_DAC_OFFSET) + 1)))),$(LOCKSTEP_OFFSET_BAD_RUN))
 	@log=$(LOCKSTEP_OFFSET_BAD)/$(LOCKSTEP_OFFSET_BAD_RUN).log; \
 	grep -E '^(BENCH|LOCKSTEP) (PASS|FAIL)' $$log | cut -c1-240 || tail -12 $$log; \
 	grep -m3 -E 'lockstep: .* differs' $$log | cut -c1-240 || true; \
@@ -111,14 +123,30 @@ lockstep-offset-bad: $(LOCKSTEP)/ref/files.txt
 	    || { echo "lockstep offset bad case: not refused on the DAC stream alone"; exit 1; }
 	@echo "lockstep offset bad case: fails, as it must"
 
+# In the third, the reference is built with the other product's lanes a carrier, and the
+# collisions run must then differ, since its contention takes a second lane where there is one.
+# It shows that the lane count reaches the reference. The dac_controls run would not tell, as it
+# plays one burst a carrier.
+LOCKSTEP_LANES_BAD_two_lane := 1
+LOCKSTEP_LANES_BAD_one_lane := 2
+LOCKSTEP_LANES_BAD := $(LOCKSTEP)/lanes_bad
+LOCKSTEP_LANES_BAD_RUN := test_collisions
+lockstep-lanes-bad:
+	$(MAKE) -s $(LOCKSTEP_LANES_BAD)/runs/$(LOCKSTEP_LANES_BAD_RUN).log LOCKSTEP=$(LOCKSTEP_LANES_BAD) \
+	    LOCKSTEP_LANES=$(LOCKSTEP_LANES_BAD_$(PRODUCT))
+	@status=0; $(call lockstep_verdict,$(LOCKSTEP_LANES_BAD)/runs,$(LOCKSTEP_LANES_BAD_RUN)) || status=$$?; \
+	grep -q '^LOCKSTEP FAIL' $(LOCKSTEP_LANES_BAD)/runs/$(LOCKSTEP_LANES_BAD_RUN).log && [ $$status -ne 0 ] \
+	    || { echo "lockstep lanes bad case: not refused"; exit 1; }
+	@echo "lockstep lanes bad case: fails, as it must"
+
 # Directed release tests, each its own run of tests/release_tb.sv
 
-RELEASE_TESTS_DIR := $(BUILD)/release_tests
+RELEASE_TESTS_DIR := $(BUILD)/release_tests$(SUFFIX)
 RELEASE_TESTS := long_idle after_reset ctrl_switch
 release_files = $(1) model/bem_model_pkg.sv tests/release_tb.sv
 
 $(RELEASE_TESTS_DIR)/runs/%.log: FORCE
-	$(call bench_run,$(RELEASE_TESTS_DIR)/runs,$(call release_files,$(call design_files,darwen_bem)),release_tb,+test=$* +period_ns=$(LOCKSTEP_PERIOD_NS),$*)
+	$(call bench_run,$(RELEASE_TESTS_DIR)/runs,$(call release_files,$(call design_files,$(TOP))),release_tb,+test=$* +period_ns=$(LOCKSTEP_PERIOD_NS),$*)
 
 .PHONY: release-tests release-tests-bad
 release-tests: $(foreach test,$(RELEASE_TESTS),$(RELEASE_TESTS_DIR)/runs/$(test).log)
@@ -143,7 +171,7 @@ define release_bad_case
 	@mkdir -p $(RELEASE_TESTS_BAD)/$(1)
 	sed -f tests/cases/$(1).sed $(call release_bad_file,$(3)) > $(RELEASE_TESTS_BAD)/$(1)/$(notdir $(call release_bad_file,$(3)))
 	cmp -s $(call release_bad_file,$(3)) $(RELEASE_TESTS_BAD)/$(1)/$(notdir $(call release_bad_file,$(3))) && { echo "$(1): the fault did not apply"; exit 1; } || true
-	$(call bench_run,$(RELEASE_TESTS_BAD)/$(1),$(call release_files,$(patsubst $(call release_bad_file,$(3)),$(RELEASE_TESTS_BAD)/$(1)/$(notdir $(call release_bad_file,$(3))),$(call design_files,darwen_bem))),release_tb,+test=$(2) +period_ns=$(LOCKSTEP_PERIOD_NS),$(2))
+	$(call bench_run,$(RELEASE_TESTS_BAD)/$(1),$(call release_files,$(patsubst $(call release_bad_file,$(3)),$(RELEASE_TESTS_BAD)/$(1)/$(notdir $(call release_bad_file,$(3))),$(call design_files,$(TOP)))),release_tb,+test=$(2) +period_ns=$(LOCKSTEP_PERIOD_NS),$(2))
 	@grep -E '^BENCH (PASS|FAIL)' $(RELEASE_TESTS_BAD)/$(1)/$(2).log | cut -c1-240 || tail -12 $(RELEASE_TESTS_BAD)/$(1)/$(2).log
 	@grep -m3 'check failed' $(RELEASE_TESTS_BAD)/$(1)/$(2).log | cut -c1-240 || true
 	@grep -q '^BENCH FAIL' $(RELEASE_TESTS_BAD)/$(1)/$(2).log && ! grep -q '^BENCH PASS' $(RELEASE_TESTS_BAD)/$(1)/$(2).log \
@@ -159,7 +187,7 @@ define release_bad_patch
 	@rm -rf $(RELEASE_TESTS_BAD)/$(1) && mkdir -p $(RELEASE_TESTS_BAD)/$(1)
 	cp -r rtl $(RELEASE_TESTS_BAD)/$(1)/
 	patch -p1 -s --no-backup-if-mismatch -d $(RELEASE_TESTS_BAD)/$(1) < tests/cases/$(1).patch
-	$(call bench_run,$(RELEASE_TESTS_BAD)/$(1),$(call release_files,$(addprefix $(RELEASE_TESTS_BAD)/$(1)/,$(call design_files,darwen_bem))),release_tb,+test=$(2) +period_ns=$(LOCKSTEP_PERIOD_NS),$(2))
+	$(call bench_run,$(RELEASE_TESTS_BAD)/$(1),$(call release_files,$(addprefix $(RELEASE_TESTS_BAD)/$(1)/,$(call design_files,$(TOP)))),release_tb,+test=$(2) +period_ns=$(LOCKSTEP_PERIOD_NS),$(2))
 	@grep -E '^BENCH (PASS|FAIL)' $(RELEASE_TESTS_BAD)/$(1)/$(2).log | cut -c1-240 || tail -12 $(RELEASE_TESTS_BAD)/$(1)/$(2).log
 	@grep -m3 -E 'check failed|Assertion|ERROR' $(RELEASE_TESTS_BAD)/$(1)/$(2).log | cut -c1-240 || true
 	@! grep -q '^BENCH PASS' $(RELEASE_TESTS_BAD)/$(1)/$(2).log && grep -q -E '^BENCH FAIL|ERROR' $(RELEASE_TESTS_BAD)/$(1)/$(2).log \

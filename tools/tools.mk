@@ -95,22 +95,25 @@ define equivalence_bad_case
 	echo "equivalence bad case: fails, as it must"
 endef
 
-# The testbench in the simulator directly, one run for each plusargs entry of the design file
-BENCH_DESIGN := designs/darwen_bem.json
+# The testbench in the simulator directly, one run for each plusargs entry of the product top's
+# design file. Every compile of the RTL gets the product's defines.
+BENCH_DESIGN := designs/$(TOP).json
+SIM_DEFINES := $(addprefix +define+,$(PRODUCT_DEFINES))
+SIM_DIR := $(BUILD)/sim$(SUFFIX)
 CELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 bench_field = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"][sys.argv[2]]))' $(BENCH_DESIGN) $(1))
 
 define simulate
-	@mkdir -p $(BUILD)/sim
-	printf '%s\n' $(call design_files,darwen_bem) $(call bench_field,files) $(addprefix -I ,$(call bench_field,inc)) \
+	@mkdir -p $(SIM_DIR)
+	printf '%s\n' $(SIM_DEFINES) $(call design_files,$(TOP)) $(call bench_field,files) $(addprefix -I ,$(call bench_field,inc)) \
 	    -v $(CELL_VERILOG)/sg13g2_udp.v -v $(CELL_VERILOG)/sg13g2_stdcell.v \
 	    -v $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v -y $(SRAM_VERILOG) +libext+.v -nospecify \
-	    > $(BUILD)/sim/bench.f
+	    > $(SIM_DIR)/bench.f
 	$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(BENCH_DESIGN) \
 	| while read -r plusargs; do \
-	    log=$(BUILD)/sim/$$(echo "$$plusargs" | tr -c 'A-Za-z0-9_\n' '_').log; \
-	    $(POPPY) sim -f $(BUILD)/sim/bench.f --top $$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(BENCH_DESIGN)) \
+	    log=$(SIM_DIR)/$$(echo "$$plusargs" | tr -c 'A-Za-z0-9_\n' '_').log; \
+	    $(POPPY) sim -f $(SIM_DIR)/bench.f --top $$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(BENCH_DESIGN)) \
 	        $$plusargs > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	    grep -q 'BENCH PASS' $$log || { tail -20 $$log; echo "simulation $$plusargs: no BENCH PASS"; exit 1; }; \
 	    echo "simulation $$plusargs: pass"; \

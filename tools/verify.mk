@@ -1,19 +1,19 @@
 # Checks that sign-off does not make: scan shift, reset from X and idle power, included by the Makefile
 
-VERIFY := $(BUILD)/verify
+VERIFY := $(BUILD)/verify$(SUFFIX)
 VERIFY_SEED ?= 1
 OPENROAD ?= openroad
-VERIFY_NETLIST_bem_carrier ?= $(BUILD)/bem_carrier/$(FINAL).v
-VERIFY_NETLIST_darwen_bem ?= $(TOP_DIR)/$(FINAL).v
-VERIFY_SPEF_bem_carrier ?= $(BUILD)/bem_carrier/$(FINAL).spef
-VERIFY_LOG_bem_carrier ?= $(BUILD)/bem_carrier/place.log
-VERIFY_LOG_darwen_bem ?= $(TOP_DIR)/place.log
+$(foreach level,$(LEVELS),$(eval VERIFY_NETLIST_$(level) ?= $(LEVEL_DIR_$(level))/$(FINAL).v))
+$(foreach level,$(LEVELS),$(eval VERIFY_SPEF_$(level) ?= $(LEVEL_DIR_$(level))/$(FINAL).spef))
+$(foreach level,$(LEVELS),$(eval VERIFY_LOG_$(level) ?= $(LEVEL_DIR_$(level))/place.log))
 SIM_CELLS := -v $(CELL_VERILOG)/sg13g2_udp.v -v $(CELL_VERILOG)/sg13g2_stdcell.v \
     -v $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v -y $(SRAM_VERILOG) +libext+.v -nospecify
 
-.PHONY: verify scan-shift-bem_carrier scan-shift-darwen_bem scan-shift-bad reset-x reset-x-bad power-ratio power-ratio-bad
+.PHONY: verify scan-shift-$(CARRIER) scan-shift-$(TOP) scan-shift-bad reset-x reset-x-bad power-ratio power-ratio-bad \
+    power-ratio-bars-bad
 
-verify: lane-latency lane-latency-bad carrier-bench-bad scan-shift-bem_carrier scan-shift-darwen_bem scan-shift-bad reset-x reset-x-bad power-ratio power-ratio-bad
+verify: lane-latency lane-latency-bad carrier-bench-bad scan-shift-$(CARRIER) scan-shift-$(TOP) scan-shift-bad reset-x reset-x-bad \
+    power-ratio power-ratio-bad power-ratio-bars-bad
 
 # The chain lengths come from the netlist. Where the level's placement log is older than
 # the netlist, so from the same run, its stitch summary must agree with them.
@@ -21,12 +21,13 @@ verify: lane-latency lane-latency-bad carrier-bench-bad scan-shift-bem_carrier s
 define trace_chains
 	@mkdir -p $(1)
 	log=; if [ -f $(3) ] && [ $(3) -ot $(2) ]; then log="--log $(3)"; fi; \
-	$(PYTHON) scripts/scan_chains.py $(2) $$log $(if $(4),--block $(4)) --out $(1)/chains.txt --include $(1)/chains.svh
+	$(PYTHON) scripts/scan_chains.py $(2) $$log $(if $(4),--block $(4) --block-cell $(CARRIER)) --out $(1)/chains.txt --include $(1)/chains.svh
 endef
 
-# shift through the chains of the netlists $(2) in folder $(1), with defines $(3); passes on $(4) (0) or fails (1)
+# shift through the chains of the netlists $(2) in folder $(1), with defines $(3) besides the
+# product's; passes on $(4) (0) or fails (1)
 define scan_shift
-	printf '%s\n' -I $(1) $(3) tests/scan_shift_tb.sv $(2) $(SIM_CELLS) > $(1)/scan.f
+	printf '%s\n' -I $(1) $(SIM_DEFINES) $(3) tests/scan_shift_tb.sv $(2) $(SIM_CELLS) > $(1)/scan.f
 	status=0; $(POPPY) sim -f $(1)/scan.f --top scan_shift_tb --seed $(VERIFY_SEED) --threads $(THREADS) \
 	    > $(1)/scan.log 2>&1 || status=$$?; \
 	grep -E '^chain|SCAN SHIFT|ERROR' $(1)/scan.log || tail -20 $(1)/scan.log; \
@@ -38,28 +39,28 @@ define scan_shift
 	fi
 endef
 
-scan-shift-bem_carrier:
-	$(call trace_chains,$(VERIFY)/bem_carrier,$(VERIFY_NETLIST_bem_carrier),$(VERIFY_LOG_bem_carrier),)
-	$(call scan_shift,$(VERIFY)/bem_carrier,$(VERIFY_NETLIST_bem_carrier),,0)
+scan-shift-$(CARRIER):
+	$(call trace_chains,$(VERIFY)/$(CARRIER),$(VERIFY_NETLIST_$(CARRIER)),$(VERIFY_LOG_$(CARRIER)),)
+	$(call scan_shift,$(VERIFY)/$(CARRIER),$(VERIFY_NETLIST_$(CARRIER)),,0)
 
 # The top runs with the partition's netlist in each of its four instances, so its
 # partition chains are shifted end to end through the top's wiring.
-scan-shift-darwen_bem:
-	$(call trace_chains,$(VERIFY)/darwen_bem/carrier,$(VERIFY_NETLIST_bem_carrier),$(VERIFY_LOG_bem_carrier),)
-	$(call trace_chains,$(VERIFY)/darwen_bem,$(VERIFY_NETLIST_darwen_bem),$(VERIFY_LOG_darwen_bem),$(VERIFY)/darwen_bem/carrier/chains.txt)
-	$(call scan_shift,$(VERIFY)/darwen_bem,$(VERIFY_NETLIST_darwen_bem) $(VERIFY_NETLIST_bem_carrier),+define+SCAN_TOP,0)
+scan-shift-$(TOP):
+	$(call trace_chains,$(VERIFY)/$(TOP)/carrier,$(VERIFY_NETLIST_$(CARRIER)),$(VERIFY_LOG_$(CARRIER)),)
+	$(call trace_chains,$(VERIFY)/$(TOP),$(VERIFY_NETLIST_$(TOP)),$(VERIFY_LOG_$(TOP)),$(VERIFY)/$(TOP)/carrier/chains.txt)
+	$(call scan_shift,$(VERIFY)/$(TOP),$(VERIFY_NETLIST_$(TOP)) $(VERIFY_NETLIST_$(CARRIER)),+define+SCAN_TOP,0)
 
 # bad case: one flop of the partition loses its scan enable, which the tracer does not see
 scan-shift-bad:
 	@mkdir -p $(VERIFY)/scan_bad
-	sed -f tests/cases/scan_enable_cut.sed $(VERIFY_NETLIST_bem_carrier) > $(VERIFY)/scan_bad/netlist.v
+	sed -f tests/cases/scan_enable_cut.sed $(VERIFY_NETLIST_$(CARRIER)) > $(VERIFY)/scan_bad/netlist.v
 	$(call trace_chains,$(VERIFY)/scan_bad,$(VERIFY)/scan_bad/netlist.v,none,)
 	$(call scan_shift,$(VERIFY)/scan_bad,$(VERIFY)/scan_bad/netlist.v,,1)
 
 # reset from an all-X start on the RTL in folder $(1), from the files $(2); passes on $(3) (0) or fails (1)
 define reset_x
 	@mkdir -p $(1)
-	printf '%s\n' tests/reset_x_tb.sv $(2) $(SIM_CELLS) > $(1)/rtl.f
+	printf '%s\n' $(SIM_DEFINES) tests/reset_x_tb.sv $(2) $(SIM_CELLS) > $(1)/rtl.f
 	status=0; $(POPPY) sim -f $(1)/rtl.f --top reset_x_tb --seed $(VERIFY_SEED) --threads $(THREADS) \
 	    > $(1)/rtl.log 2>&1 || status=$$?; \
 	grep -E 'unknown at the start|X or Z|RESET X|ERROR' $(1)/rtl.log || tail -20 $(1)/rtl.log; \
@@ -72,14 +73,14 @@ define reset_x
 endef
 
 reset-x:
-	$(call reset_x,$(VERIFY)/reset_x,$(call design_files,darwen_bem),0)
+	$(call reset_x,$(VERIFY)/reset_x,$(call design_files,$(TOP)),0)
 
 # bad case: the DAC valid register without its reset
 reset-x-bad:
 	@mkdir -p $(VERIFY)/reset_x_bad
 	sed -f tests/cases/reset_x_lost_reset.sed rtl/bem_combiner.sv > $(VERIFY)/reset_x_bad/bem_combiner.sv
 	cmp -s rtl/bem_combiner.sv $(VERIFY)/reset_x_bad/bem_combiner.sv && { echo "reset-x bad case: patch did not apply"; exit 1; } || true
-	$(call reset_x,$(VERIFY)/reset_x_bad,$(patsubst rtl/bem_combiner.sv,$(VERIFY)/reset_x_bad/bem_combiner.sv,$(call design_files,darwen_bem)),1)
+	$(call reset_x,$(VERIFY)/reset_x_bad,$(patsubst rtl/bem_combiner.sv,$(VERIFY)/reset_x_bad/bem_combiner.sv,$(call design_files,$(TOP))),1)
 
 # Idle and full-load activity of the whole design from the project bench's idle and workload
 # runs, in a window of the same length, one file for the top's own signals and one for each
@@ -90,43 +91,56 @@ POWER_WINDOW_CYCLES ?= 5000
 POWER_RUNS := idle workload
 POWER_SCOPE := power_activity_tb.bench.dut
 POWER_PARTITIONS := u_carrier0 u_carrier1 u_carrier2 u_carrier3
-VERIFY_SPEF_darwen_bem ?= $(TOP_DIR)/$(FINAL).spef
-VERIFY_BLOCK_LEF ?= $(BUILD)/bem_carrier/bem_carrier.lef
-VERIFY_BLOCK_LIB ?= $(BUILD)/bem_carrier/bem_carrier_typ.lib
+VERIFY_BLOCK_LEF ?= $(CARRIER_DIR)/$(CARRIER).lef
+VERIFY_BLOCK_LIB ?= $(CARRIER_DIR)/$(CARRIER)_typ.lib
+
+# Bars of each product: the whole design's idle over full load, its full load and the top's own
+# idle. Release 1.4's are tighter than the specification's 15%, release 1.3's figures scaled by
+# 140 / 127.5 with 2% to 5% added. The derivative is held to 15% idle over full load. Its top
+# logic is release 1.4's and its partitions have half the lanes, so release 1.4's full-load and
+# top idle bars hold for it as they stand.
+POWER_RATIO_LIMIT_two_lane := 0.10
+POWER_RATIO_LIMIT_one_lane := 0.15
+POWER_FULL_LIMIT_MW_two_lane := 207.0
+POWER_FULL_LIMIT_MW_one_lane := 207.0
+POWER_TOP_IDLE_LIMIT_MW_two_lane := 7.7
+POWER_TOP_IDLE_LIMIT_MW_one_lane := 7.7
+power_bars = RATIO_LIMIT=$(POWER_RATIO_LIMIT_$(PRODUCT)) FULL_LIMIT_MW=$(POWER_FULL_LIMIT_MW_$(PRODUCT)) \
+    LEVEL_IDLE_LIMITS="$(TOP) $(POWER_TOP_IDLE_LIMIT_MW_$(PRODUCT))"
 
 $(POWER)/%.activity: FORCE
 	@mkdir -p $(POWER)
-	printf '%s\n' $(call design_files,darwen_bem) $(call bench_field,files) $(addprefix -I ,$(call bench_field,inc)) \
-	    tests/power_activity_tb.sv $(SIM_CELLS) > $(POWER)/bench.f
-	$(POPPY) sim -f $(POWER)/bench.f --top power_activity_tb --seed $(VERIFY_SEED) --threads 1 +test=$* \
+	printf '%s\n' $(SIM_DEFINES) $(call design_files,$(TOP)) $(call bench_field,files) $(addprefix -I ,$(call bench_field,inc)) \
+	    tests/power_activity_tb.sv $(SIM_CELLS) > $(POWER)/$*.f
+	$(POPPY) sim -f $(POWER)/$*.f --top power_activity_tb --seed $(VERIFY_SEED) --threads 1 +test=$* \
 	    +vcd=$(POWER)/$*.vcd +vcd_arrays +window_cycles=$(POWER_WINDOW_CYCLES) > $(POWER)/$*.log 2>&1 \
 	    || { tail -20 $(POWER)/$*.log; exit 1; }
 	grep -q 'BENCH PASS' $(POWER)/$*.log || { tail -20 $(POWER)/$*.log; echo "power run $*: no BENCH PASS"; exit 1; }
 	grep -q 'activity window closes' $(POWER)/$*.log || { echo "power run $*: the activity window did not close"; exit 1; }
 	$(PYTHON) scripts/vcd_activity.py $(POWER)/$*.vcd --period-ns 7.142 \
-	    --scope $(POWER_SCOPE) --out $(POWER)/$*.darwen_bem.activity \
+	    --scope $(POWER_SCOPE) --out $(POWER)/$*.$(TOP).activity \
 	    $(foreach part,$(POWER_PARTITIONS),--scope $(POWER_SCOPE).$(part) --out $(POWER)/$*.$(part).activity)
-	printf '%s\n' $(POWER)/$*.darwen_bem.activity $(foreach part,$(POWER_PARTITIONS),$(POWER)/$*.$(part).activity) > $@
+	printf '%s\n' $(POWER)/$*.$(TOP).activity $(foreach part,$(POWER_PARTITIONS),$(POWER)/$*.$(part).activity) > $@
 
 # Standard-cell power of the four partitions and of the top's own cells from the runs $(2)
 # (idle) and $(3) (full) into folder $(1), judged on their sums; passes on $(4) (0) or fails (1)
 define power_ratio
 	@mkdir -p $(1)
-	DESIGN=bem_carrier NETLIST=$(VERIFY_NETLIST_bem_carrier) SPEF=$(VERIFY_SPEF_bem_carrier) \
-	    SDC_FILE=constraints/bem_carrier.func.sdc OUT_DIR=$(1) RESULTS=$(1)/bem_carrier.results \
+	DESIGN=$(CARRIER) NETLIST=$(VERIFY_NETLIST_$(CARRIER)) SPEF=$(VERIFY_SPEF_$(CARRIER)) \
+	    SDC_FILE=constraints/$(call base_level,$(CARRIER)).func.sdc OUT_DIR=$(1) RESULTS=$(1)/$(CARRIER).results \
 	    INSTANCES="$(foreach part,$(POWER_PARTITIONS),$(part):$(POWER)/$(2).$(part).activity:$(POWER)/$(3).$(part).activity)" \
 	    MACRO_LEFS=$(BUILD)/macros/lef.txt MACRO_LIBS=$(BUILD)/macros/typ.txt \
-	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/power_ratio.tcl > $(1)/bem_carrier.log 2>&1 \
-	    || { grep -E '^power_ratio|ERROR|Error' $(1)/bem_carrier.log || tail -20 $(1)/bem_carrier.log; exit 1; }
-	DESIGN=darwen_bem NETLIST=$(VERIFY_NETLIST_darwen_bem) SPEF=$(VERIFY_SPEF_darwen_bem) \
-	    SDC_FILE=constraints/darwen_bem.func.sdc OUT_DIR=$(1) RESULTS=$(1)/darwen_bem.results \
-	    INSTANCES="top:$(POWER)/$(2).darwen_bem.activity:$(POWER)/$(3).darwen_bem.activity" \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/power_ratio.tcl > $(1)/$(CARRIER).log 2>&1 \
+	    || { grep -E '^power_ratio|ERROR|Error' $(1)/$(CARRIER).log || tail -20 $(1)/$(CARRIER).log; exit 1; }
+	DESIGN=$(TOP) NETLIST=$(VERIFY_NETLIST_$(TOP)) SPEF=$(VERIFY_SPEF_$(TOP)) \
+	    SDC_FILE=constraints/$(call base_level,$(TOP)).func.sdc OUT_DIR=$(1) RESULTS=$(1)/$(TOP).results \
+	    INSTANCES="top:$(POWER)/$(2).$(TOP).activity:$(POWER)/$(3).$(TOP).activity" \
 	    MACRO_LEFS=$(BUILD)/macros/lef.txt MACRO_LIBS=$(BUILD)/macros/typ.txt \
 	    BLOCK_LEFS=$(VERIFY_BLOCK_LEF) BLOCK_LIBS=$(VERIFY_BLOCK_LIB) \
-	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/power_ratio.tcl > $(1)/darwen_bem.log 2>&1 \
-	    || { grep -E '^power_ratio|ERROR|Error' $(1)/darwen_bem.log || tail -20 $(1)/darwen_bem.log; exit 1; }
-	grep -hE '^power_ratio' $(1)/bem_carrier.log $(1)/darwen_bem.log
-	status=0; OUT_DIR=$(1) LEVEL_RESULTS="$(1)/bem_carrier.results $(1)/darwen_bem.results" \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/power_ratio.tcl > $(1)/$(TOP).log 2>&1 \
+	    || { grep -E '^power_ratio|ERROR|Error' $(1)/$(TOP).log || tail -20 $(1)/$(TOP).log; exit 1; }
+	grep -hE '^power_ratio' $(1)/$(CARRIER).log $(1)/$(TOP).log
+	status=0; OUT_DIR=$(1) LEVEL_RESULTS="$(1)/$(CARRIER).results $(1)/$(TOP).results" $(power_bars) \
 	    $(OPENROAD) -exit -no_init scripts/power_ratio.tcl > $(1)/ratio.log 2>&1 || status=$$?; \
 	grep -E '^power_ratio|ERROR|Error' $(1)/ratio.log || tail -20 $(1)/ratio.log; \
 	if [ $(4) -eq 0 ]; then \
@@ -144,13 +158,32 @@ power-ratio: $(foreach run,$(POWER_RUNS),$(POWER)/$(run).activity)
 power-ratio-bad: $(foreach run,$(POWER_RUNS),$(POWER)/$(run).activity)
 	$(call power_ratio,$(VERIFY)/power_bad,workload,idle,1)
 
+# Bad cases of the bars themselves, on the results that power-ratio wrote: a top idle bar that
+# names the other product's top, and a ratio bar that is not given. Neither may pass unjudged.
+POWER_BARS_BAD := $(VERIFY)/power_bars_bad
+power-ratio-bars-bad:
+	@mkdir -p $(POWER_BARS_BAD)
+	test -s $(POWER)/$(TOP).results || { echo "power-ratio-bars-bad: no results in $(POWER), run make power-ratio first"; exit 1; }
+	status=0; OUT_DIR=$(POWER_BARS_BAD) LEVEL_RESULTS="$(POWER)/$(CARRIER).results $(POWER)/$(TOP).results" $(power_bars) \
+	    LEVEL_IDLE_LIMITS="$(if $(SUFFIX),darwen_bem,darwen_bem_one_lane) $(POWER_TOP_IDLE_LIMIT_MW_$(PRODUCT))" \
+	    $(OPENROAD) -exit -no_init scripts/power_ratio.tcl > $(POWER_BARS_BAD)/other_top.log 2>&1 || status=$$?; \
+	grep -E '^power_ratio' $(POWER_BARS_BAD)/other_top.log || tail -20 $(POWER_BARS_BAD)/other_top.log; \
+	[ $$status -ne 0 ] && grep -q '^power_ratio: FAIL, no results of level darwen_bem' $(POWER_BARS_BAD)/other_top.log \
+	    || { echo "power-ratio-bars-bad: the other product's top was not refused (exit $$status)"; exit 1; }
+	status=0; OUT_DIR=$(POWER_BARS_BAD) LEVEL_RESULTS="$(POWER)/$(CARRIER).results $(POWER)/$(TOP).results" $(power_bars) \
+	    RATIO_LIMIT= $(OPENROAD) -exit -no_init scripts/power_ratio.tcl > $(POWER_BARS_BAD)/no_ratio.log 2>&1 || status=$$?; \
+	grep -E '^power_ratio' $(POWER_BARS_BAD)/no_ratio.log || tail -20 $(POWER_BARS_BAD)/no_ratio.log; \
+	[ $$status -ne 0 ] && grep -q '^power_ratio: FAIL, RATIO_LIMIT is not set' $(POWER_BARS_BAD)/no_ratio.log \
+	    || { echo "power-ratio-bars-bad: the missing ratio bar was not refused (exit $$status)"; exit 1; }
+	echo "power-ratio-bars-bad: both bad cases fail, as they must"
+
 # Lane bench: waveform address to interpolator window, at most 4 cycles. The bad case asks for
 # 2 cycles, which the design cannot meet, and must fail.
 LANE := $(VERIFY)/lane
 define lane_bench
 	@mkdir -p $(LANE)
-	printf '%s\n' model/bem_model_pkg.sv $(call design_files,bem_carrier) tests/lane_tb.sv $(SIM_CELLS) > $(LANE)/lane.f
-	$(POPPY) sim -f $(LANE)/lane.f --top lane_tb --seed $(VERIFY_SEED) $(2) > $(LANE)/$(1).log 2>&1 || { tail -20 $(LANE)/$(1).log; exit 1; }
+	printf '%s\n' $(SIM_DEFINES) model/bem_model_pkg.sv $(call design_files,$(CARRIER)) tests/lane_tb.sv $(SIM_CELLS) > $(LANE)/$(1).f
+	$(POPPY) sim -f $(LANE)/$(1).f --top lane_tb --seed $(VERIFY_SEED) $(2) > $(LANE)/$(1).log 2>&1 || { tail -20 $(LANE)/$(1).log; exit 1; }
 	grep -E 'latency|interpolator' $(LANE)/$(1).log || true
 endef
 
@@ -172,7 +205,7 @@ carrier-bench-bad:
 	@mkdir -p $(CARRIER_BAD)
 	sed -f tests/cases/carrier_lane_range_stuck.sed rtl/bem_carrier.sv > $(CARRIER_BAD)/bem_carrier.sv
 	cmp -s rtl/bem_carrier.sv $(CARRIER_BAD)/bem_carrier.sv && { echo "carrier bench bad case: patch did not apply"; exit 1; } || true
-	printf '%s\n' model/bem_model_pkg.sv $(patsubst rtl/bem_carrier.sv,$(CARRIER_BAD)/bem_carrier.sv,$(call design_files,bem_carrier)) \
+	printf '%s\n' $(SIM_DEFINES) model/bem_model_pkg.sv $(patsubst rtl/bem_carrier.sv,$(CARRIER_BAD)/bem_carrier.sv,$(call design_files,$(CARRIER))) \
 	    tests/carrier_tb.sv $(SIM_CELLS) > $(CARRIER_BAD)/bench.f
 	$(POPPY) sim -f $(CARRIER_BAD)/bench.f --top carrier_tb --seed $(VERIFY_SEED) +test=lane_range +period_ns=7.142 \
 	    > $(CARRIER_BAD)/bench.log 2>&1 || true
@@ -181,10 +214,10 @@ carrier-bench-bad:
 	    || { echo "carrier bench bad case: not refused"; exit 1; }
 	echo "carrier bench bad case: fails, as it must"
 
-# One bench run in the simulator: folder $(1), files $(2) (with -I options), top $(3), plusargs $(4),
-# log $(1)/$(5).log. Its verdict is the caller's to read.
+# One bench run in the simulator with the product's defines: folder $(1), files $(2) (with -I
+# options), top $(3), plusargs $(4), log $(1)/$(5).log. Its verdict is the caller's to read.
 define bench_run
 	@mkdir -p $(1)
-	printf '%s\n' $(2) $(SIM_CELLS) > $(1)/$(5).f
+	printf '%s\n' $(SIM_DEFINES) $(2) $(SIM_CELLS) > $(1)/$(5).f
 	$(POPPY) sim -f $(1)/$(5).f --top $(3) --seed $(VERIFY_SEED) $(4) > $(1)/$(5).log 2>&1 || true
 endef
