@@ -47,9 +47,29 @@ design_defines = $(shell $(PYTHON) -c 'import json, sys; \
 # each level is laid out from its own RTL in rtl/
 layout_files = $(call design_files,$(1))
 
-# the top's final layout, which its own checks and sign-off read
-TOP_DIR := $(BUILD)/darwen_bem
-TOP_DONE := $(TOP_DIR)/stamps/$(lastword $(STAGES_darwen_bem)).done
+# Product whose own checks run: release 1.4 (two_lane) or the one-lane derivative (one_lane).
+# The derivative's checks write to folders with the suffix _one_lane, so that both products
+# can be checked side by side.
+PRODUCTS := two_lane one_lane
+PRODUCT ?= two_lane
+ifeq ($(filter $(PRODUCT),$(PRODUCTS)),)
+$(error PRODUCT is '$(PRODUCT)', not one of $(PRODUCTS))
+endif
+SUFFIX_two_lane :=
+SUFFIX_one_lane := _one_lane
+SUFFIX := $(SUFFIX_$(PRODUCT))
+TOP := darwen_bem$(SUFFIX)
+CARRIER := bem_carrier$(SUFFIX)
+PRODUCT_LEVELS := $(CARRIER) $(TOP)
+PRODUCT_DEFINES := $(call design_defines,$(TOP))
+
+# each level's folder of final views, so that a later release can hand off another layout
+$(foreach level,$(LEVELS),$(eval LEVEL_DIR_$(level) ?= $(BUILD)/$(level)))
+
+# the product's final layouts, which its own checks and sign-off read
+TOP_DIR := $(LEVEL_DIR_$(TOP))
+CARRIER_DIR := $(LEVEL_DIR_$(CARRIER))
+TOP_DONE := $(TOP_DIR)/stamps/$(lastword $(STAGES_$(TOP))).done
 
 .DEFAULT_GOAL := all
 include tools/tools.mk
@@ -235,13 +255,16 @@ check-floorplan-bad:
 # for that corner. It checks setup
 # and hold slack, the insertion delay and skew over every sample-clock sink and the local skew
 # at each SRAM. A corner that fails does not stop the others.
-FLAT := $(BUILD)/flat_timing
+FLAT := $(BUILD)/flat_timing$(SUFFIX)
 FLAT_CORNERS ?= slow typ fast
 FLAT_CORNER ?= slow
 KIT_CELL_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 
 flat-timing-corner: $(TOP_DONE)
-	$(call layout_check,darwen_bem,scripts/flat_timing.tcl,$(TOP_DIR)/$(FINAL).odb,$(FLAT)/$(FLAT_CORNER)/flat_timing.log,,BUILD_DIR=$(TOP_DIR) FLAT_CORNER=$(FLAT_CORNER) FLAT_REPORT_DIR=$(FLAT)/$(FLAT_CORNER) FLAT_TOP_NETLIST=$(TOP_DIR)/$(FINAL).v FLAT_TOP_SPEF=$(TOP_DIR)/abstract_$(FLAT_CORNER).spef $(FLAT_ENV))
+	$(call layout_check,$(TOP),scripts/flat_timing.tcl,$(TOP_DIR)/$(FINAL).odb,$(FLAT)/$(FLAT_CORNER)/flat_timing.log,,BUILD_DIR=$(TOP_DIR) FLAT_CORNER=$(FLAT_CORNER) FLAT_REPORT_DIR=$(FLAT)/$(FLAT_CORNER) \
+	    FLAT_TOP=$(TOP) FLAT_BLOCK=$(CARRIER) FLAT_TOP_NETLIST=$(TOP_DIR)/$(FINAL).v FLAT_BLOCK_NETLIST=$(CARRIER_DIR)/$(FINAL).v \
+	    FLAT_TOP_SPEF=$(TOP_DIR)/abstract_$(FLAT_CORNER).spef FLAT_BLOCK_SPEF=$(CARRIER_DIR)/abstract_$(FLAT_CORNER).spef \
+	    FLAT_SDC=constraints/$(call base_level,$(TOP)).func.sdc $(FLAT_ENV))
 	grep -E '^(corner|worst|clk_|boundary|reset)' $(FLAT)/$(FLAT_CORNER)/flat_timing.log
 
 flat-timing: $(TOP_DONE)
@@ -254,13 +277,13 @@ flat-timing: $(TOP_DONE)
 # The planned reset trees of the top's final layout, in shift mode at the slow corner, where
 # every reset pin hangs on them; the bad case holds them to a fanout of four and must fail.
 reset-tree: $(TOP_DONE)
-	$(call layout_check,darwen_bem,scripts/reset_tree.tcl,$(TOP_DIR)/$(FINAL).odb,$(CHECKS)/darwen_bem/reset_tree.log,,BUILD_DIR=$(TOP_DIR) SDC_FILE=constraints/darwen_bem.shift.sdc)
-	grep -E '^reset_tree' $(CHECKS)/darwen_bem/reset_tree.log
+	$(call layout_check,$(TOP),scripts/reset_tree.tcl,$(TOP_DIR)/$(FINAL).odb,$(CHECKS)/$(TOP)/reset_tree.log,,BUILD_DIR=$(TOP_DIR) SDC_FILE=constraints/$(call base_level,$(TOP)).shift.sdc)
+	grep -E '^reset_tree' $(CHECKS)/$(TOP)/reset_tree.log
 
 reset-tree-bad: $(TOP_DONE)
 	status=0; $(MAKE) -s reset-tree CHECKS=$(CHECKS)/reset_tree_bad RESET_TREE_MAX_FANOUT=4 > /dev/null 2>&1 || status=$$?; \
-	grep -E '^(FAIL|reset_tree:)' $(CHECKS)/reset_tree_bad/darwen_bem/reset_tree.log || true; \
-	if [ $$status -ne 0 ] && grep -q '^FAIL reset_tree .*more than 4' $(CHECKS)/reset_tree_bad/darwen_bem/reset_tree.log; \
+	grep -E '^(FAIL|reset_tree:)' $(CHECKS)/reset_tree_bad/$(TOP)/reset_tree.log || true; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL reset_tree .*more than 4' $(CHECKS)/reset_tree_bad/$(TOP)/reset_tree.log; \
 	then echo "reset-tree-bad: the bad case fails, as it must"; \
 	else echo "reset-tree-bad: the bad case was not refused"; exit 1; fi
 
@@ -268,12 +291,13 @@ reset-tree-bad: $(TOP_DONE)
 
 # The same in shift mode, for the raw reset bounds of that mode among the rest
 flat-timing-shift: $(TOP_DONE)
-	$(MAKE) -s flat-timing FLAT=$(BUILD)/flat_timing_shift FLAT_ENV="FLAT_SDC=constraints/darwen_bem.shift.sdc $(FLAT_ENV)"
+	$(MAKE) -s flat-timing FLAT=$(BUILD)/flat_timing_shift$(SUFFIX) \
+	    FLAT_ENV="FLAT_SDC=constraints/$(call base_level,$(TOP)).shift.sdc $(FLAT_ENV)"
 
 # The same with the kit's own cell library, a later revision than the platform's copy that the
 # flow and sign-off read, at the corners that bound setup and hold.
 flat-timing-kit-lib: $(TOP_DONE)
-	$(MAKE) -s flat-timing FLAT=$(BUILD)/flat_timing_kit_lib FLAT_CORNERS="slow fast" \
+	$(MAKE) -s flat-timing FLAT=$(BUILD)/flat_timing_kit_lib$(SUFFIX) FLAT_CORNERS="slow fast" \
 	    FLAT_ENV="FLAT_CELL_LIB_DIR=$(KIT_CELL_LIB_DIR) $(FLAT_ENV)"
 
 # The bad cases: the same layout at the slow corner held to limits it cannot meet, a corner
@@ -311,7 +335,7 @@ flat-timing-bad: $(TOP_DONE)
 # extracted parasitics, or a placed stage with SURVEY_STAGE=4_place. SURVEY_ENV may name the
 # kit's cell library (SURVEY_CELL_LIB_DIR). A report, not a check.
 SURVEY_STAGE ?= final
-survey_env = SURVEY_ODB=$(SURVEY_STAGE).odb SDC_FILE=constraints/$(1).func.sdc \
+survey_env = SURVEY_ODB=$(SURVEY_STAGE).odb SDC_FILE=constraints/$(call base_level,$(1)).func.sdc \
     $(if $(filter final,$(SURVEY_STAGE)),SURVEY_PROPAGATED=1 SURVEY_SPEF=$(BUILD)/$(1)/abstract_slow.spef) $(SURVEY_ENV)
 
 path-survey-%:
@@ -340,32 +364,60 @@ endef
 comma := ,
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
-# The whole sign-off: both levels from the sources to GDS, the command at each level (the
-# partition first, since the top reads its report) and the project's own checks: the verify
-# set, flat timing at each corner with both cell library revisions, the strict antenna deck on
-# the merged GDS, and the hand-off views with their checks. The top's flat DRC takes about
-# 14 GB a job, so it runs with fewer jobs.
+# The whole sign-off of a product: both its levels from the sources to GDS, the command at each
+# level (the partition first, since the top reads its report) and the product's own checks, each
+# with its bad case: the verify set, flat timing at each corner in both modes and with both cell
+# library revisions, the strict antenna deck on the merged GDS, the hand-off views with their
+# checks, the bench faults, the lockstep, the release tests, the reset trees and the final
+# netlists' equivalence. The top's flat DRC takes about 14 GB a job, so it runs with fewer jobs.
 SIGNOFF_JOBS_darwen_bem ?= 4
+SIGNOFF_JOBS_darwen_bem_one_lane ?= 4
 
-signoff: layout
-	$(MAKE) signoff-bem_carrier
-	$(MAKE) signoff-darwen_bem
-	$(MAKE) verify flat-timing flat-timing-shift flat-timing-kit-lib antenna-strict antenna-strict-bad handoff \
-	    check-lef-bad check-views-bad bench-bad lockstep lockstep-bad release-tests release-tests-bad \
-	    reset-tree reset-tree-bad eq-final
+# Bad cases whose inputs are the same for both products run with release 1.4's checks only.
+# The derivative has no check-lef or check-views: its outline and pins are new in release 1.5,
+# and no earlier release handed off its views, so there is nothing frozen to hold them to.
+# Its abstracts are held to its own layout by check-abstract in make handoff.
+OWN_CHECKS_two_lane := antenna-strict-bad check-abstract-bad check-lef-bad check-views-bad
+OWN_CHECKS_one_lane :=
+OWN_CHECKS = verify flat-timing flat-timing-shift flat-timing-kit-lib flat-timing-bad antenna-strict handoff \
+    model-timing-bad resolve-sdc-bad $(OWN_CHECKS_$(PRODUCT)) bench-bad lockstep lockstep-bad release-tests \
+    release-tests-bad reset-tree reset-tree-bad eq-final-$(CARRIER) eq-final-$(TOP)
 
-.PHONY: signoff
+# One check at a time within a product, because several of them read what an earlier one
+# wrote (the hand-off views) or share a folder.
+.NOTPARALLEL: own-checks verify
+own-checks: $(OWN_CHECKS)
+
+# Both products, one after the other; with make -j2 they run side by side, since each product
+# writes to its own folders. The macro list comes first because both read it.
+define product_rules
+signoff-$(subst _,-,$(1)): macros
+	$$(MAKE) PRODUCT=$(1) $$(foreach level,bem_carrier$(SUFFIX_$(1)) darwen_bem$(SUFFIX_$(1)),layout-$$(level))
+	$$(MAKE) PRODUCT=$(1) signoff-bem_carrier$(SUFFIX_$(1))
+	$$(MAKE) PRODUCT=$(1) signoff-darwen_bem$(SUFFIX_$(1))
+	$$(MAKE) PRODUCT=$(1) own-checks
+
+own-checks-$(subst _,-,$(1)):
+	$$(MAKE) PRODUCT=$(1) own-checks
+
+.PHONY: signoff-$(subst _,-,$(1)) own-checks-$(subst _,-,$(1))
+endef
+$(foreach product,$(PRODUCTS),$(eval $(call product_rules,$(product))))
+
+signoff: macros .WAIT $(foreach product,$(PRODUCTS),signoff-$(subst _,-,$(product)))
+
+.PHONY: signoff own-checks
 
 # The bad cases of the dac_controls run: SWAP_IQ applied ahead of INVERT_Q, and the port controls
 # taken straight from CTRL, a sample ahead of SHIFT. Each must fail.
-BENCH_BAD := $(CHECKS)/bench_bad
+BENCH_BAD := $(CHECKS)/bench_bad$(SUFFIX)
 bench_top = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(BENCH_DESIGN))
 
 define bench_bad_case
 	@mkdir -p $(BENCH_BAD)/$(1)
 	sed -f tests/cases/$(1).sed rtl/bem_combiner.sv > $(BENCH_BAD)/$(1)/bem_combiner.sv
 	cmp -s rtl/bem_combiner.sv $(BENCH_BAD)/$(1)/bem_combiner.sv && { echo "$(1): the fault did not apply"; exit 1; } || true
-	$(call bench_run,$(BENCH_BAD)/$(1),$(patsubst rtl/bem_combiner.sv,$(BENCH_BAD)/$(1)/bem_combiner.sv,$(call design_files,darwen_bem)) $(call bench_field,files) $(addprefix -I ,$(call bench_field,inc)),$(bench_top),+test=dac_controls +period_ns=7.142,bench)
+	$(call bench_run,$(BENCH_BAD)/$(1),$(patsubst rtl/bem_combiner.sv,$(BENCH_BAD)/$(1)/bem_combiner.sv,$(call design_files,$(TOP))) $(call bench_field,files) $(addprefix -I ,$(call bench_field,inc)),$(bench_top),+test=dac_controls +period_ns=7.142,bench)
 	grep -E 'BENCH (PASS|FAIL)' $(BENCH_BAD)/$(1)/bench.log | cut -c1-240 || tail -5 $(BENCH_BAD)/$(1)/bench.log
 	grep -q 'BENCH FAIL' $(BENCH_BAD)/$(1)/bench.log && ! grep -q 'BENCH PASS' $(BENCH_BAD)/$(1)/bench.log \
 	    || { echo "$(1): not refused"; exit 1; }
@@ -379,7 +431,7 @@ bench-bad:
 
 # testbench: in Verilator as sign-off runs it, or in the simulator directly
 bench:
-	$(SIGNOFF) run signoff/darwen_bem.toml --only design,bench -j $(THREADS) --out $(BUILD)/signoff_bench/darwen_bem
+	$(SIGNOFF) run signoff/$(TOP).toml --only design,bench -j $(THREADS) --out $(BUILD)/signoff_bench/$(TOP)
 
 sim:
 	$(call simulate)
@@ -388,7 +440,7 @@ ci:
 	bash .ci/run
 
 clean:
-	rm -rf $(BUILD)/macros $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/signoff_early $(BUILD)/signoff_only $(BUILD)/signoff_bench $(BUILD)/sim
+	rm -rf $(BUILD)/macros $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/signoff_early $(BUILD)/signoff_only $(BUILD)/signoff_bench $(foreach product,$(PRODUCTS),$(BUILD)/sim$(SUFFIX_$(product)))
 
 print-%:
 	@echo $($*)
@@ -397,11 +449,8 @@ print-%:
 # clock arrival that the top's port budgets count from, both levels' netlists, parasitics and
 # constraints, the usable macro list and a manifest. Each corner's SPEF is the one its timing
 # model was written from.
-HANDOFF := $(BUILD)/handoff
-# each level's folder of final views, so that a later release can hand off another layout
-LEVEL_DIR_bem_carrier ?= $(BUILD)/bem_carrier
-LEVEL_DIR_darwen_bem ?= $(TOP_DIR)
-HANDOFF_CHECKS := $(CHECKS)/handoff
+HANDOFF := $(BUILD)/handoff$(SUFFIX)
+HANDOFF_CHECKS := $(CHECKS)/handoff$(SUFFIX)
 HANDOFF_CORNERS := $(CORNERS_abstract)
 # spare cells of the top: nine at each of 32 points
 SPARE_CELLS := 288
@@ -409,34 +458,38 @@ SRAMS_USED := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 define merge_top
-	$(PYTHON_EXE) scripts/merge_gds.py --top $(1) \
-	    --cells $(LEVEL_DIR_bem_carrier)/$(FINAL).gds $(foreach m,$(SRAMS_USED),$(shell grep '/$(m).gds$$' $(BUILD)/macros/gds.txt)) \
-	    --lef $(LEVEL_DIR_bem_carrier)/bem_carrier.lef $(foreach m,$(SRAMS_USED),$(shell grep '/$(m).lef$$' $(BUILD)/macros/lef.txt)) \
+	$(PYTHON_EXE) scripts/merge_gds.py --top $(1) --top-cell $(TOP) \
+	    --cells $(CARRIER_DIR)/$(FINAL).gds $(foreach m,$(SRAMS_USED),$(shell grep '/$(m).gds$$' $(BUILD)/macros/gds.txt)) \
+	    --lef $(CARRIER_DIR)/$(CARRIER).lef $(foreach m,$(SRAMS_USED),$(shell grep '/$(m).lef$$' $(BUILD)/macros/lef.txt)) \
 	    --out $(2)
 endef
 
 .PHONY: handoff handoff-arrival check-abstract check-abstract-bad model-timing model-timing-bad
-handoff: layout
+handoff: $(foreach level,$(PRODUCT_LEVELS),layout-$(level))
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	$(call merge_top,$(LEVEL_DIR_darwen_bem)/$(FINAL).gds,$(HANDOFF)/darwen_bem.gds)
-	$(PYTHON_EXE) scripts/check_withdrawn.py --withdrawn $(BUILD)/macros/withdrawn.txt $(HANDOFF)/darwen_bem.gds
-	$(foreach level,$(LEVELS),cp $(LEVEL_DIR_$(level))/$(level).lef $(HANDOFF)/ && cp $(LEVEL_DIR_$(level))/$(FINAL).v $(HANDOFF)/$(level).v && \
+	$(call merge_top,$(TOP_DIR)/$(FINAL).gds,$(HANDOFF)/$(TOP).gds)
+	$(PYTHON_EXE) scripts/check_withdrawn.py --withdrawn $(BUILD)/macros/withdrawn.txt $(HANDOFF)/$(TOP).gds
+	$(foreach level,$(PRODUCT_LEVELS),cp $(LEVEL_DIR_$(level))/$(level).lef $(HANDOFF)/ && cp $(LEVEL_DIR_$(level))/$(FINAL).v $(HANDOFF)/$(level).v && \
 	    $(foreach corner,$(HANDOFF_CORNERS),cp $(LEVEL_DIR_$(level))/$(level)_$(corner).lib $(HANDOFF)/ && \
 	    cp $(LEVEL_DIR_$(level))/abstract_$(corner).spef $(HANDOFF)/$(level)_$(corner).spef &&)) true
 	cp $(BUILD)/macros/usable.txt $(HANDOFF)/
-	$(MAKE) -s $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level).$(mode).sdc))
+	$(MAKE) -s $(foreach level,$(PRODUCT_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level).$(mode).sdc))
 	$(MAKE) -s handoff-arrival
-	$(PYTHON) scripts/spare_cells.py --def $(LEVEL_DIR_darwen_bem)/$(FINAL).def --expect $(SPARE_CELLS) \
-	    --expect-used 0 --out $(HANDOFF)/darwen_bem_spares.txt --used $(HANDOFF)/darwen_bem_spares_used.txt
-	$(MAKE) -s check-abstract model-timing check-lef
-	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --levels $(LEVELS) --corners $(HANDOFF_CORNERS) \
+	$(PYTHON) scripts/spare_cells.py --def $(TOP_DIR)/$(FINAL).def --expect $(SPARE_CELLS) \
+	    --expect-used 0 --out $(HANDOFF)/$(TOP)_spares.txt --used $(HANDOFF)/$(TOP)_spares_used.txt
+	$(MAKE) -s check-abstract model-timing $(filter check-lef,$(FROZEN_CHECKS_$(PRODUCT)))
+	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --levels $(PRODUCT_LEVELS) --corners $(HANDOFF_CORNERS) \
 	    --note "parasitics: the kit's extraction rules ($(notdir $(RCX_RULES))) give one corner; each level's SPEF is that extraction with the capacitance unit at 1.12 pF for slow (maximum RC), 1 pF for typ and 0.88 pF for fast (minimum RC), resistance nominal, as sign-off scales the same rules" \
 	    --note "timing models: one session a corner, from the routed database with its own extraction; the top's reads the partition's model of the same corner" \
-	    --note "port budgets of darwen_bem met on darwen_bem_slow.lib with darwen_bem_slow_arrival.txt (make model-timing)" \
+	    --note "port budgets of $(TOP) met on $(TOP)_slow.lib with $(TOP)_slow_arrival.txt (make model-timing$(if $(SUFFIX), PRODUCT=$(PRODUCT)))" \
 	    --note "constraints: each level's SDC of each mode as the timer holds it on the routed database, with the register that each port budget counts from named" \
 	    --out $(HANDOFF)/MANIFEST.txt
 	cat $(HANDOFF)/MANIFEST.txt
-	$(MAKE) -s check-views
+	$(if $(filter check-views,$(FROZEN_CHECKS_$(PRODUCT))),$(MAKE) -s check-views)
+
+# Release 1.4's views against the frozen ones of release 1.0 (below). The derivative has none.
+FROZEN_CHECKS_two_lane := check-lef check-views
+FROZEN_CHECKS_one_lane :=
 
 # Each level's constraints of each mode as the timer holds them on the routed database, with
 # the register that each port budget counts from named, so that they read without the procedure
@@ -444,12 +497,13 @@ handoff: layout
 HANDOFF_MODES := func shift
 
 $(HANDOFF)/%.sdc: FORCE
-	$(call layout_check,$(basename $*),scripts/resolve_sdc.tcl,$(LEVEL_DIR_$(basename $*))/$(FINAL).odb,$(HANDOFF_CHECKS)/resolve_$*.log,$@,BUILD_DIR=$(LEVEL_DIR_$(basename $*)) SDC_MODE=$(subst .,,$(suffix $*)) $(RESOLVE_ENV))
+	$(call layout_check,$(basename $*),scripts/resolve_sdc.tcl,$(LEVEL_DIR_$(basename $*))/$(FINAL).odb,$(HANDOFF_CHECKS)/resolve_$*.log,$@,BUILD_DIR=$(LEVEL_DIR_$(basename $*)) \
+	    SDC_MODE=$(subst .,,$(suffix $*)) SDC_FILE=constraints/$(call base_level,$(basename $*))$(suffix $*).sdc $(RESOLVE_ENV))
 
 # The bad case: constraints with no port budget against the clock tree must be refused.
 resolve-sdc-bad:
 	@mkdir -p $(HANDOFF_CHECKS)/resolve_bad
-	status=0; $(MAKE) -s $(HANDOFF_CHECKS)/resolve_bad/bem_carrier.func.sdc HANDOFF=$(HANDOFF_CHECKS)/resolve_bad \
+	status=0; $(MAKE) -s $(HANDOFF_CHECKS)/resolve_bad/$(CARRIER).func.sdc HANDOFF=$(HANDOFF_CHECKS)/resolve_bad \
 	    RESOLVE_ENV=RESOLVE_SDC=tests/cases/flat_late.sdc > $(HANDOFF_CHECKS)/resolve_bad.log 2>&1 || status=$$?; \
 	grep '^FAIL resolve_sdc' $(HANDOFF_CHECKS)/resolve_bad.log || true; \
 	if [ $$status -ne 0 ] && grep -q '^FAIL resolve_sdc: no port delay' $(HANDOFF_CHECKS)/resolve_bad.log; \
@@ -462,20 +516,20 @@ resolve-sdc-bad:
 # its timing model. The top's port budgets count from it, and the model's arcs from the clock port.
 handoff-arrival:
 	for corner in $(HANDOFF_CORNERS); do \
-	    $(MAKE) -s $(HANDOFF)/darwen_bem_$${corner}_arrival.txt || exit 1; \
+	    $(MAKE) -s $(HANDOFF)/$(TOP)_$${corner}_arrival.txt || exit 1; \
 	done
 
-$(HANDOFF)/darwen_bem_%_arrival.txt: FORCE
-	$(call layout_check,darwen_bem,scripts/clock_arrival.tcl,$(LEVEL_DIR_darwen_bem)/$(FINAL).odb,$(HANDOFF_CHECKS)/clock_arrival_$*.log,$@,BUILD_DIR=$(LEVEL_DIR_darwen_bem) CORNER=$* SDC_FILE=constraints/darwen_bem.func.sdc)
+$(HANDOFF)/$(TOP)_%_arrival.txt: FORCE
+	$(call layout_check,$(TOP),scripts/clock_arrival.tcl,$(TOP_DIR)/$(FINAL).odb,$(HANDOFF_CHECKS)/clock_arrival_$*.log,$@,BUILD_DIR=$(TOP_DIR) CORNER=$* SDC_FILE=constraints/$(call base_level,$(TOP)).func.sdc)
 	grep '^clock_arrival' $(HANDOFF_CHECKS)/clock_arrival_$*.log
 
 # Each level's LEF against its final DEF: the same pins, and at the top every TopMetal2 keep-out
 # beside the straps under the abstract's obstructions.
 check-abstract:
-	$(PYTHON) scripts/check_abstract.py --lef $(HANDOFF)/darwen_bem.lef --def $(LEVEL_DIR_darwen_bem)/$(FINAL).def \
-	    --macro darwen_bem --keepout-layer TopMetal2
-	$(PYTHON) scripts/check_abstract.py --lef $(HANDOFF)/bem_carrier.lef --def $(LEVEL_DIR_bem_carrier)/$(FINAL).def \
-	    --macro bem_carrier
+	$(PYTHON) scripts/check_abstract.py --lef $(HANDOFF)/$(TOP).lef --def $(TOP_DIR)/$(FINAL).def \
+	    --macro $(TOP) --keepout-layer TopMetal2
+	$(PYTHON) scripts/check_abstract.py --lef $(HANDOFF)/$(CARRIER).lef --def $(CARRIER_DIR)/$(FINAL).def \
+	    --macro $(CARRIER)
 
 # Frozen views: the top's outline and pins of release 1.1 and its LEF pins of release 1.0, and
 # the partition's outline, pins and LEF pins of release 1.0, each against a committed reference
@@ -487,6 +541,9 @@ LEF_PINS_REFERENCE := $(FROZEN)/darwen_bem_1.0_lef_pins.txt
 CARRIER_PINS_REFERENCE := $(FROZEN)/bem_carrier_1.0_lef_pins.txt
 
 .PHONY: frozen-extract frozen-extract-bem_carrier reference check-lef check-lef-bad check-views check-views-bad
+
+# the frozen checks refuse another product, so that none seems to pass for it
+frozen_product = @$(if $(filter-out two_lane,$(PRODUCT)),echo "$@: release 1.4's views alone and not PRODUCT=$(PRODUCT)"; exit 1,true)
 
 # The start of sign-off's frozen check, from release 1.1's final top DEF (FROZEN_DEF), which
 # make eco-layout wrote at commit 253cd6e.
@@ -526,12 +583,14 @@ reference:
 # The top's LEF abstract, after make handoff, against release 1.0's size, class and pins
 CHECK_LEF ?= $(HANDOFF)/darwen_bem.lef
 check-lef:
+	$(frozen_product)
 	$(PYTHON) scripts/check_lef_pins.py --lef $(CHECK_LEF) --macro darwen_bem --reference $(LEF_PINS_REFERENCE)
 
 # The bad cases: a copy of the LEF with one pin shape moved, one direction turned and one pin
 # renamed, and a LEF that is missing. Each must fail.
 LEF_BAD := $(HANDOFF_CHECKS)/lef_bad
 check-lef-bad:
+	$(frozen_product)
 	@mkdir -p $(LEF_BAD)
 	sed -f tests/cases/lef_pins_bad.sed $(CHECK_LEF) > $(LEF_BAD)/darwen_bem.lef
 	cmp -s $(CHECK_LEF) $(LEF_BAD)/darwen_bem.lef && { echo "check-lef-bad: the bad case did not apply"; exit 1; } || true
@@ -556,12 +615,14 @@ check-lef-bad:
 # and pins, which the top's floorplan places it by. Its other views are new in release 1.4.
 CHECK_CARRIER_LEF ?= $(HANDOFF)/bem_carrier.lef
 check-views:
+	$(frozen_product)
 	$(PYTHON) scripts/check_lef_pins.py --lef $(CHECK_CARRIER_LEF) --macro bem_carrier --reference $(CARRIER_PINS_REFERENCE)
 
 # The bad cases: a copy of the partition's LEF one row taller, with one pin shape moved and one
 # pin renamed, and a LEF that is missing. Each must fail.
 CARRIER_LEF_BAD := $(HANDOFF_CHECKS)/carrier_lef_bad
 check-views-bad:
+	$(frozen_product)
 	@mkdir -p $(CARRIER_LEF_BAD)
 	sed -f tests/cases/carrier_lef_pins_bad.sed $(CHECK_CARRIER_LEF) > $(CARRIER_LEF_BAD)/bem_carrier.lef
 	cmp -s $(CHECK_CARRIER_LEF) $(CARRIER_LEF_BAD)/bem_carrier.lef && { echo "check-views-bad: the bad case did not apply"; exit 1; } || true
@@ -598,11 +659,11 @@ check-abstract-bad:
 
 # Port budgets on the top's slow timing model, read alone in a one-cell wrapper as the chip
 # team reads it, with the mean clock arrival handed off beside it.
-MODEL_LIB ?= $(HANDOFF)/darwen_bem_slow.lib
-MODEL_ARRIVAL ?= $(HANDOFF)/darwen_bem_slow_arrival.txt
+MODEL_LIB ?= $(HANDOFF)/$(TOP)_slow.lib
+MODEL_ARRIVAL ?= $(HANDOFF)/$(TOP)_slow_arrival.txt
 MODEL_CHECKS ?= $(HANDOFF_CHECKS)/model_timing
 model-timing:
-	$(call layout_check,darwen_bem,scripts/model_timing.tcl,$(MODEL_LIB),$(MODEL_CHECKS)/model_timing.log,$(MODEL_CHECKS)/model_timing.rpt,MODEL_ARRIVAL=$(MODEL_ARRIVAL) $(MODEL_ENV))
+	$(call layout_check,$(TOP),scripts/model_timing.tcl,$(MODEL_LIB),$(MODEL_CHECKS)/model_timing.log,$(MODEL_CHECKS)/model_timing.rpt,MODEL_BLOCK=$(TOP) MODEL_ARRIVAL=$(MODEL_ARRIVAL) $(MODEL_ENV))
 	cat $(MODEL_CHECKS)/model_timing.rpt
 
 # The bad cases: budgets that leave the DAC stream 1 ns after the mean arrival and name a port
@@ -618,9 +679,9 @@ model-timing-bad:
 	if [ $$status -ne 0 ]; then echo "model-timing-bad: the cut budgets fail, as they must"; \
 	else echo "model-timing-bad: the cut budgets were not refused"; exit 1; fi
 	status=0; $(MAKE) -s model-timing MODEL_CHECKS=$(HANDOFF_CHECKS)/model_missing \
-	    MODEL_LIB=$(HANDOFF_CHECKS)/model_missing/darwen_bem_slow.lib > $(HANDOFF_CHECKS)/model_missing.log 2>&1 || status=$$?; \
+	    MODEL_LIB=$(HANDOFF_CHECKS)/model_missing/$(TOP)_slow.lib > $(HANDOFF_CHECKS)/model_missing.log 2>&1 || status=$$?; \
 	grep -E '^FAIL' $(HANDOFF_CHECKS)/model_missing/model_timing.log || true; \
-	grep -q '^FAIL model_timing: no file .*model_missing/darwen_bem_slow.lib' $(HANDOFF_CHECKS)/model_missing/model_timing.log \
+	grep -q '^FAIL model_timing: no file .*model_missing/$(TOP)_slow.lib' $(HANDOFF_CHECKS)/model_missing/model_timing.log \
 	    || { echo "model-timing-bad: no line for the missing model"; exit 1; }; \
 	if [ $$status -ne 0 ]; then echo "model-timing-bad: the missing model fails, as it must"; \
 	else echo "model-timing-bad: the missing model was not refused"; exit 1; fi
@@ -629,8 +690,8 @@ model-timing-bad:
 LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
 .PHONY: pictures
-pictures: layout
-	$(foreach level,$(LEVELS),$(PYTHON_EXE) scripts/gds_picture.py $(BUILD)/$(level)/$(FINAL).gds \
+pictures: $(foreach level,$(PRODUCT_LEVELS),layout-$(level))
+	$(foreach level,$(PRODUCT_LEVELS),$(PYTHON_EXE) scripts/gds_picture.py $(BUILD)/$(level)/$(FINAL).gds \
 	    doc/images/$(level).png --layer-properties $(LAYER_PROPERTIES) &&) true
 
 # Cost of a lane: the partition synthesized with LANES set to 1 and 3 from a copy of the
@@ -660,7 +721,7 @@ lane-cost: $(foreach lanes,$(LANE_COUNTS),$(LANE_COST)/lanes_$(lanes)/synth.v) $
 # the installed deck into the build folder at every run: a layer's area counts unless a
 # diffusion is joined at or below that layer. It reads the top's merged GDS, partitions and
 # SRAMs inside, in about 15 minutes at 4 threads.
-ANTENNA := $(BUILD)/antenna
+ANTENNA := $(BUILD)/antenna$(SUFFIX)
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 KLAYOUT ?= klayout
 
@@ -681,10 +742,10 @@ define antenna_run
 endef
 
 antenna-strict: $(ANTENNA)/antenna_strict.drc $(TOP_DONE)
-	$(call antenna_run,$<,$(TOP_DIR)/$(FINAL).gds,darwen_bem,$(ANTENNA)/darwen_bem)
-	$(PYTHON) scripts/antenna_markers.py $(ANTENNA)/darwen_bem.lyrdb > $(ANTENNA)/darwen_bem.markers \
-	    || { head -50 $(ANTENNA)/darwen_bem.markers; exit 1; }
-	cat $(ANTENNA)/darwen_bem.markers
+	$(call antenna_run,$<,$(TOP_DIR)/$(FINAL).gds,$(TOP),$(ANTENNA)/$(TOP))
+	$(PYTHON) scripts/antenna_markers.py $(ANTENNA)/$(TOP).lyrdb > $(ANTENNA)/$(TOP).markers \
+	    || { head -50 $(ANTENNA)/$(TOP).markers; exit 1; }
+	cat $(ANTENNA)/$(TOP).markers
 
 # The bad case: a gate on a long Metal1 wire whose diffusion is joined through Metal2. The
 # kit's deck passes it and the strict copy must report it.

@@ -1,4 +1,4 @@
-# Flat timing of darwen_bem with the partitions' own netlists and parasitics, one corner a session
+# Flat timing of a top with its partitions' own netlists and parasitics, one corner a session
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {

@@ -92,10 +92,11 @@ def main():
     lines += [f"note {note}" for note in args.note]
     lines.append("")
     width = max(len(row[0]) for row in rows)
+    level_width = max(len(row[1]) for row in rows + [("", "level")])
     view_width = max(len(row[3]) for row in rows)
-    lines.append(f"{'file':<{width}}  {'level':<11}  {'corner':<6}  {'view':<{view_width}}  {'commit':<48}  sha256")
+    lines.append(f"{'file':<{width}}  {'level':<{level_width}}  {'corner':<6}  {'view':<{view_width}}  {'commit':<48}  sha256")
     for name, level, corner, view, sha in rows:
-        lines.append(f"{name:<{width}}  {level:<11}  {corner:<6}  {view:<{view_width}}  {source:<48}  {sha}")
+        lines.append(f"{name:<{width}}  {level:<{level_width}}  {corner:<6}  {view:<{view_width}}  {source:<48}  {sha}")
     out.write_text("\n".join(lines) + "\n")
     print(f"handoff_manifest: {len(rows)} files in {out}")
 

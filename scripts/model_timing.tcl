@@ -1,4 +1,4 @@
-# Port budgets of darwen_bem on its own timing model, in a one-cell wrapper as the chip reads it
+# Port budgets of a top on its own timing model, in a one-cell wrapper as the chip reads it
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -18,7 +18,7 @@ set model [setting CHECK_LAYOUT $root/build/handoff/darwen_bem_slow.lib]
 set arrival_file [setting MODEL_ARRIVAL $root/build/handoff/darwen_bem_slow_arrival.txt]
 set report_file [setting CHECK_REPORT $root/build/checks/model_timing/model_timing.rpt]
 set cell_lib [setting MODEL_CELL_LIB $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-set block darwen_bem
+set block [setting MODEL_BLOCK darwen_bem]
 foreach path [list $model $arrival_file $cell_lib] {
   if {![file readable $path]} {
     puts "FAIL model_timing: no file $path"

@@ -17,16 +17,19 @@ proc mw {watts} {
 
 set out_dir [setting OUT_DIR]
 
-# Release 1.4's bars, tighter than the specification's 15%: the whole design's idle over full,
-# its full-load power and the top's own idle power, release 1.3's figures scaled by 140 / 127.5
-# with 2% to 5% added.
-set limit [setting RATIO_LIMIT 0.10]
-set full_limit_mw [setting FULL_LIMIT_MW 207.0]
-set level_idle_limits [setting LEVEL_IDLE_LIMITS {darwen_bem 7.7}]
-
-# Whole design: the sum of every level's results, judged against the limit. A level
-# appears once in LEVEL_RESULTS, and each of its instances is a row of its file.
+# Whole design: the sum of every level's results, judged against the product's bars, which the
+# build gives: the whole design's idle over full load, its full-load power and the idle power of
+# named levels (LEVEL idle_mW pairs). A level appears once in LEVEL_RESULTS, and each of its
+# instances is a row of its file.
 if {[info exists ::env(LEVEL_RESULTS)]} {
+  set limit [setting RATIO_LIMIT]
+  set full_limit_mw [setting FULL_LIMIT_MW]
+  set level_idle_limits [setting LEVEL_IDLE_LIMITS]
+  if {[llength $level_idle_limits] % 2} {
+    puts "power_ratio: FAIL, LEVEL_IDLE_LIMITS is not level and limit pairs: $level_idle_limits"
+    exit 1
+  }
+  set judged {}
   set totals [dict create idle 0.0 full 0.0]
   set instances 0
   set failed 0
@@ -51,6 +54,7 @@ if {[info exists ::env(LEVEL_RESULTS)]} {
     puts [format "power_ratio: level %-12s %d instance(s), idle %.4f mW, full %.4f mW, idle/full %.1f%%" \
             $level $rows [expr {$level_idle * 1e3}] [expr {$level_full * 1e3}] [expr {100 * $level_idle / $level_full}]]
     if {[dict exists $level_idle_limits $level]} {
+      lappend judged $level
       set level_limit [dict get $level_idle_limits $level]
       set level_verdict [expr {$level_idle * 1e3 <= $level_limit ? "pass" : "FAIL"}]
       puts [format "power_ratio: level %s idle %.4f mW (limit %.1f mW): %s" $level [expr {$level_idle * 1e3}] \
@@ -62,6 +66,13 @@ if {[info exists ::env(LEVEL_RESULTS)]} {
     dict set totals idle [expr {[dict get $totals idle] + $level_idle}]
     dict set totals full [expr {[dict get $totals full] + $level_full}]
     incr instances $rows
+  }
+  # A bar whose level has no results would pass unjudged.
+  foreach level [dict keys $level_idle_limits] {
+    if {$level ni $judged} {
+      puts "power_ratio: FAIL, no results of level $level for its idle bar"
+      set failed 1
+    }
   }
   set idle [dict get $totals idle]
   set full [dict get $totals full]

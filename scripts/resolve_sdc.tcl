@@ -3,13 +3,13 @@
 
 source [file join [file dirname [info script]] .. flow common.tcl]
 
-foreach name {SDC_MODE CHECK_LAYOUT CHECK_REPORT} {
+foreach name {SDC_MODE SDC_FILE CHECK_LAYOUT CHECK_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL resolve_sdc: $name is not set"
     exit 1
   }
 }
-set sdc constraints/$::design.$::env(SDC_MODE).sdc
+set sdc $::env(SDC_FILE)
 if {[info exists ::env(RESOLVE_SDC)] && $::env(RESOLVE_SDC) ne ""} {
   set sdc $::env(RESOLVE_SDC)
 }
