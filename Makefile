@@ -32,7 +32,9 @@ STAGES ?= floorplan pdn place cts route finish
 STAGES_bem_carrier ?= floorplan pdn place cts route eco finish abstract
 STAGES_darwen_bem ?= $(STAGES) abstract
 STAGES_bem_carrier_one_lane ?= $(STAGES_bem_carrier)
-STAGES_darwen_bem_one_lane ?= $(STAGES_darwen_bem)
+# The derivative's top sizes cells on its routed database until setup holds with the kit's
+# later cell library too, as the partitions do (runs/closure-2.rst).
+STAGES_darwen_bem_one_lane ?= floorplan pdn place cts route eco finish abstract
 CORNERS_abstract ?= slow typ fast
 ALL_STAGES = $(sort $(foreach level,$(LEVELS),$(STAGES_$(level))))
 

@@ -32,3 +32,11 @@ set ::top(terminal_edge_room) 100.0
 # The SRAM groups that the read-port skew takes out of the balanced tree are brought back to
 # its latency (specification, section One-lane derivative).
 set ::flow(read_skew_rebalance) 1
+
+# ECO on the routed database
+# With the kit's later cell library the terminal unit's longest paths read 0.08 ns short in
+# flat timing, so the top sizes cells as the partitions do. The margin is the top's, since the
+# flow's extraction reads its paths faster than flat timing does.
+set ::flow(eco_cell_lib_dir) $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+set ::flow(eco_setup_margin) 0.2
+set ::flow(finish_from) 6_eco.odb
