@@ -250,7 +250,32 @@ check-floorplan-bad:
 	if [ $$status -ne 0 ]; then echo "check-floorplan-bad: the bad case fails, as it must"; \
 	else echo "check-floorplan-bad: the bad case was not refused"; exit 1; fi
 
-.PHONY: check-flow-bad check-floorplan-bad
+# The derivative's bad cases: the partition held to a utilization target 2.9 points above its
+# placed figure, and to a pending row that covers no miss; the top's placed DEF with a terminal
+# SRAM's keep-out in front of u_carrier0's pins and one north pin out of release 1.1's order.
+# Each must fail on its own item.
+FLOORPLAN_BAD_ONE_LANE := $(CHECKS)/floorplan_bad_one_lane
+
+define floorplan_bad_case
+	status=0; $(MAKE) -s check-floorplan-$(1) CHECKS=$(FLOORPLAN_BAD_ONE_LANE)/$(2) FLOORPLAN_ENV="$(3)" \
+	    > $(FLOORPLAN_BAD_ONE_LANE)/$(2).log 2>&1 || status=$$?; \
+	grep -E '^(FAIL|check_floorplan)' $(FLOORPLAN_BAD_ONE_LANE)/$(2).log || true; \
+	for item in $(4); do \
+	    grep -q "^FAIL $$item:" $(FLOORPLAN_BAD_ONE_LANE)/$(2).log || { echo "check-floorplan-bad-one-lane: $$item did not fail in $(2)"; exit 1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check-floorplan-bad-one-lane: $(2) fails, as it must"; \
+	else echo "check-floorplan-bad-one-lane: $(2) was not refused"; exit 1; fi
+endef
+
+check-floorplan-bad-one-lane:
+	@mkdir -p $(FLOORPLAN_BAD_ONE_LANE)
+	$(call floorplan_bad_case,bem_carrier_one_lane,utilization,FLOW_SETTINGS=tests/cases/floorplan_utilization_bad.tcl,utilization)
+	$(call floorplan_bad_case,bem_carrier_one_lane,pending,FLOORPLAN_PENDING=tests/cases/floorplan_pending_stale,pending)
+	sed -f tests/cases/top_floorplan_bad.sed $(BUILD)/darwen_bem_one_lane/4_place.def > $(FLOORPLAN_BAD_ONE_LANE)/top_4_place.def
+	test $$(diff $(BUILD)/darwen_bem_one_lane/4_place.def $(FLOORPLAN_BAD_ONE_LANE)/top_4_place.def | grep -c '^>') -eq 2
+	$(call floorplan_bad_case,darwen_bem_one_lane,top,CHECK_LAYOUT=$(FLOORPLAN_BAD_ONE_LANE)/top_4_place.def,pin_room_u_carrier0 pin_order_north)
+
+.PHONY: check-flow-bad check-floorplan-bad check-floorplan-bad-one-lane
 
 # Flat timing of the whole hierarchy: both final netlists, every partition copy with its
 # parasitics, one corner a session, with the extraction that each level's abstract stage writes
@@ -333,6 +358,48 @@ flat-timing-bad: $(TOP_DONE)
 
 .PHONY: flat-timing flat-timing-corner flat-timing-shift flat-timing-kit-lib flat-timing-bad
 
+# Clock latency of the flat hierarchy by level, branch and sink kind, at one corner. A report;
+# it fails on inputs it cannot read and on a register named as a read-port register that hangs
+# on no skew buffer.
+SPREAD := $(BUILD)/clock_spread$(SUFFIX)
+SPREAD_CORNER ?= slow
+
+clock-spread: $(TOP_DONE)
+	$(call layout_check,$(TOP),scripts/clock_spread.tcl,$(TOP_DIR)/$(FINAL).odb,$(SPREAD)/$(SPREAD_CORNER)/clock_spread.log,,BUILD_DIR=$(TOP_DIR) SPREAD_CORNER=$(SPREAD_CORNER) SPREAD_REPORT_DIR=$(SPREAD)/$(SPREAD_CORNER) \
+	    SPREAD_TOP=$(TOP) SPREAD_BLOCK=$(CARRIER) SPREAD_TOP_NETLIST=$(TOP_DIR)/$(FINAL).v SPREAD_BLOCK_NETLIST=$(CARRIER_DIR)/$(FINAL).v \
+	    SPREAD_TOP_SPEF=$(TOP_DIR)/abstract_$(SPREAD_CORNER).spef SPREAD_BLOCK_SPEF=$(CARRIER_DIR)/abstract_$(SPREAD_CORNER).spef \
+	    SPREAD_SDC=constraints/$(call base_level,$(TOP)).func.sdc $(SPREAD_ENV))
+	grep -E '^(corner|clk_sample sinks|skew|  (latest|earliest) )' $(SPREAD)/$(SPREAD_CORNER)/clock_spread.log
+
+# The small case of tests/cases: two copies of a partition with one SRAM, its skew buffer and a
+# clock gate, and a register named as a read-port register on the gated net.
+SPREAD_CASE_ENV := SPREAD_TOP=spread_top SPREAD_BLOCK=spread_block SPREAD_TOP_NETLIST=tests/cases/clock_spread_top.v \
+    SPREAD_BLOCK_NETLIST=tests/cases/clock_spread_block.v SPREAD_SDC=tests/cases/clock_spread.sdc
+
+clock-spread-case:
+	$(call layout_check,spread_top,scripts/clock_spread.tcl,tests/cases/clock_spread_top.v,$(SPREAD)/$(SPREAD_CASE)/clock_spread.log,,SPREAD_REPORT_DIR=$(SPREAD)/$(SPREAD_CASE) $(SPREAD_CASE_ENV) $(SPREAD_ENV))
+
+# The bad cases: the small case with its parasitics missing, and as it is. Each must fail.
+clock-spread-bad:
+	@mkdir -p $(SPREAD)
+	status=0; $(MAKE) -s clock-spread-case SPREAD_CASE=bad_spef \
+	    SPREAD_ENV="SPREAD_TOP_SPEF=$(SPREAD)/bad_spef/missing/abstract_slow.spef SPREAD_BLOCK_SPEF=$(SPREAD)/bad_spef/missing/abstract_slow.spef" \
+	    > $(SPREAD)/bad_spef.log 2>&1 || status=$$?; \
+	grep -E '^FAIL' $(SPREAD)/bad_spef/clock_spread.log || true; \
+	grep -q '^FAIL: no file .*/missing/abstract_slow.spef' $(SPREAD)/bad_spef/clock_spread.log \
+	    || { echo "clock-spread-bad: no line for the missing parasitics"; exit 1; }; \
+	if [ $$status -ne 0 ]; then echo "clock-spread-bad: the missing parasitics fail, as they must"; \
+	else echo "clock-spread-bad: the missing parasitics were not refused"; exit 1; fi
+	status=0; $(MAKE) -s clock-spread-case SPREAD_CASE=bad_read_port SPREAD_ENV=SPREAD_PARASITICS=0 \
+	    > $(SPREAD)/bad_read_port.log 2>&1 || status=$$?; \
+	grep -E '^(FAIL|clock_spread)' $(SPREAD)/bad_read_port/clock_spread.log || true; \
+	grep -q '^FAIL: .*bank_word\[2\]/CLK is named as a read-port register' $(SPREAD)/bad_read_port/clock_spread.log \
+	    || { echo "clock-spread-bad: no line for the register off its skew buffer"; exit 1; }; \
+	if [ $$status -ne 0 ]; then echo "clock-spread-bad: the register off its skew buffer fails, as it must"; \
+	else echo "clock-spread-bad: the register off its skew buffer was not refused"; exit 1; fi
+
+.PHONY: clock-spread clock-spread-case clock-spread-bad
+
 # Worst setup paths of a level by class, at the slow corner: the final layout with its
 # extracted parasitics, or a placed stage with SURVEY_STAGE=4_place. SURVEY_ENV may name the
 # kit's cell library (SURVEY_CELL_LIB_DIR). A report, not a check.
@@ -381,7 +448,8 @@ SIGNOFF_JOBS_darwen_bem_one_lane ?= 4
 # Its abstracts are held to its own layout by check-abstract in make handoff.
 OWN_CHECKS_two_lane := antenna-strict-bad check-abstract-bad check-lef-bad check-views-bad
 OWN_CHECKS_one_lane :=
-OWN_CHECKS = verify flat-timing flat-timing-shift flat-timing-kit-lib flat-timing-bad antenna-strict handoff \
+OWN_CHECKS = verify flat-timing flat-timing-shift flat-timing-kit-lib flat-timing-bad clock-spread clock-spread-bad \
+    antenna-strict handoff \
     model-timing-bad resolve-sdc-bad $(OWN_CHECKS_$(PRODUCT)) bench-bad lockstep lockstep-bad release-tests \
     release-tests-bad reset-tree reset-tree-bad eq-final-$(CARRIER) eq-final-$(TOP)
 

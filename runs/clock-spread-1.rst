@@ -262,40 +262,25 @@ the derivative's final layouts of commit 44043ca's flow.
 Runs
 ----
 
-The clock-spread rules are not yet in the Makefile. The runs read them from
-``build/clock_spread/rules.mk``, which holds the rule text proposed for the
-Makefile, with the Makefile read first. Every input comes from the complete
-builds, and each run's stamp is taken as given so that nothing is remade
-there:
-
-.. code-block:: text
-
-   make -f Makefile -f build/clock_spread/rules.mk clock-spread \
-       BUILD=/var/cache/darwen-bem/release14/main/build SPREAD=build/clock_spread/release14 \
-       SPREAD_CORNER=slow -o /var/cache/darwen-bem/release14/main/build/darwen_bem/stamps/abstract.done
-   make -f Makefile -f build/clock_spread/rules.mk clock-spread \
-       BUILD=/var/cache/darwen-bem/rebuild13/main/build SPREAD=build/clock_spread/release13 \
-       SPREAD_CORNER=slow -o /var/cache/darwen-bem/rebuild13/main/build/darwen_bem/stamps/abstract.done \
-       SPREAD_ENV="SPREAD_TOP_NETLIST=/var/cache/darwen-bem/rebuild13/main/build/eco/darwen_bem/final.v \
-       SPREAD_TOP_SPEF=/var/cache/darwen-bem/rebuild13/main/build/eco/darwen_bem/abstract_slow.spef \
-       SPREAD_READ_REGISTERS=none"
-
-The same two commands were run with ``SPREAD_CORNER=typ``. Release 1.3's top is
-the layout of its metal-only change (``build/eco/darwen_bem``), as in its flat
-timing, and it has no read-port registers. Its figures match release 1.3's flat
-timing logs (0.255 ns at slow, 0.147 ns at typ, with the same pair of sinks).
-Both releases were timed with the current ``darwen_bem.func.sdc``. This sets
-``clk_sample`` at 7.142 ns and does not move any latency. Logs and a list of
-every sink are in ``build/clock_spread/release1{3,4}/{slow,typ}/``.
-
-``make clock-spread-bad SPREAD=build/clock_spread/make_bad``, with the rules
-read through ``MAKEFILES`` so that its inner makes read them too, fails on
-both bad cases, as it must. The first has the parasitics missing (``FAIL: no file ...``). The second
-is the small case in ``tests/cases/clock_spread_*.v``, where the register
+``make clock-spread`` runs the report on a product's final layouts at one corner
+(``SPREAD_CORNER``, slow by default), and ``make clock-spread-bad`` runs its two
+bad cases: the small case of ``tests/cases/clock_spread_*.v`` with its
+parasitics missing, and the same case as it is, where the register
 ``u_wave_fetch.bank_word[2]`` is clocked from the gated net and not from its
-skew buffer.
+skew buffer. Both must fail, and did. Both targets are among each product's own
+checks in ``make signoff``.
 
-Not run: the fast corner, the kit's cell library, and any layout with the fixes
-above. None of the fixes has been tried, so the 0.31 ns is an estimate, not a
-result. The one-lane derivative has not been read, because its layout is not
-finished. The runs table has no row for this record.
+Release 1.4's figures come from its clean clone's build of commit ffb068f
+(``BUILD=/var/cache/darwen-bem/release14/main/build``) and release 1.3's from
+its rebuild at c6259ee, whose top is the layout of its metal-only change
+(``build/eco/darwen_bem``, with ``SPREAD_READ_REGISTERS=none``, since it has no
+read-port registers), at the slow and typical corners. Release 1.3's figures
+match its flat timing logs (0.255 ns at slow, 0.147 ns at typ, with the same
+pair of sinks). Both releases were timed with the current
+``darwen_bem.func.sdc``, which sets ``clk_sample`` at 7.142 ns and moves no
+latency. The derivative's figures come from ``make clock-spread
+PRODUCT=one_lane`` on its final layouts.
+
+Not run: the fast corner and the kit's cell library for this report (flat
+timing covers both for the skew limit), and the third and fourth points of the
+fix above.
