@@ -65,7 +65,11 @@ module automatic release_tb;
 
   assign ahb_hready = ahb_hreadyout;
 
+`ifdef BEM_ONE_LANE
+  darwen_bem_one_lane dut (
+`else
   darwen_bem dut (
+`endif
     .clk_sample(clk_sample),
     .rst_sample_n(rst_sample_n),
     .clk_fabric(clk_fabric),
@@ -511,14 +515,23 @@ module automatic release_tb;
     if (dut.u_carrier1.u_desc_queue.u_clock_gate.enable !== 1'b0) open = {open, " queue1"};
     if (dut.u_carrier2.u_desc_queue.u_clock_gate.enable !== 1'b0) open = {open, " queue2"};
     if (dut.u_carrier3.u_desc_queue.u_clock_gate.enable !== 1'b0) open = {open, " queue3"};
+    // lane 1 stands only in release 1.4's two-lane partition
     if (dut.u_carrier0.g_lane[0].u_lane.u_clock_gate.enable !== 1'b0) open = {open, " lane0.0"};
+`ifndef BEM_ONE_LANE
     if (dut.u_carrier0.g_lane[1].u_lane.u_clock_gate.enable !== 1'b0) open = {open, " lane0.1"};
+`endif
     if (dut.u_carrier1.g_lane[0].u_lane.u_clock_gate.enable !== 1'b0) open = {open, " lane1.0"};
+`ifndef BEM_ONE_LANE
     if (dut.u_carrier1.g_lane[1].u_lane.u_clock_gate.enable !== 1'b0) open = {open, " lane1.1"};
+`endif
     if (dut.u_carrier2.g_lane[0].u_lane.u_clock_gate.enable !== 1'b0) open = {open, " lane2.0"};
+`ifndef BEM_ONE_LANE
     if (dut.u_carrier2.g_lane[1].u_lane.u_clock_gate.enable !== 1'b0) open = {open, " lane2.1"};
+`endif
     if (dut.u_carrier3.g_lane[0].u_lane.u_clock_gate.enable !== 1'b0) open = {open, " lane3.0"};
+`ifndef BEM_ONE_LANE
     if (dut.u_carrier3.g_lane[1].u_lane.u_clock_gate.enable !== 1'b0) open = {open, " lane3.1"};
+`endif
     return open;
   endfunction
 

@@ -16,7 +16,11 @@ module reset_x_tb;
   wire  [15:0] dac_i, dac_q;
   wire  [19:0] scan_out;
 
+`ifdef BEM_ONE_LANE
+  darwen_bem_one_lane dut (
+`else
   darwen_bem dut (
+`endif
     .clk_sample(clk_sample), .rst_sample_n(rst_sample_n), .clk_fabric(clk_fabric), .rst_fabric_n(rst_fabric_n),
     .ahb_haddr(32'd0), .ahb_hwrite(1'b0), .ahb_htrans(2'd0), .ahb_hsize(3'd2), .ahb_hburst(3'd0),
     .ahb_hprot(4'd0), .ahb_hsel(1'b0), .ahb_hready(1'b1), .ahb_hwdata(32'd0), .ahb_hrdata(ahb_hrdata),

@@ -20,7 +20,11 @@ module scan_shift_tb;
   wire  [15:0] dac_i, dac_q;
   wire  ahb_hreadyout, ahb_hresp, corr_ready, dac_valid;
 
+`ifdef BEM_ONE_LANE
+  darwen_bem_one_lane dut (
+`else
   darwen_bem dut (
+`endif
     .clk_sample(clk_sample), .rst_sample_n(1'b1), .clk_fabric(clk_fabric), .rst_fabric_n(1'b1),
     .ahb_haddr(32'd0), .ahb_hwrite(1'b0), .ahb_htrans(2'd0), .ahb_hsize(3'd2), .ahb_hburst(3'd0),
     .ahb_hprot(4'd0), .ahb_hsel(1'b0), .ahb_hready(1'b1), .ahb_hwdata(32'd0), .ahb_hrdata(ahb_hrdata),
@@ -33,12 +37,21 @@ module scan_shift_tb;
   localparam int WIDTH = 4;
   logic [WIDTH-1:0] scan_in = '0;
   wire  [WIDTH-1:0] scan_out;
-  wire  [16:0] sum_i, sum_q;
   wire  [31:0] wave_rdata;
-  wire  [1:0] lane_active;
   wire  late_pulse, wave_done;
 
+  // lane sums of 16 + ceil(log2(LANES)) bits and one active bit a lane
+`ifdef BEM_ONE_LANE
+  wire  [15:0] sum_i, sum_q;
+  wire  [0:0] lane_active;
+
+  bem_carrier_one_lane dut (
+`else
+  wire  [16:0] sum_i, sum_q;
+  wire  [1:0] lane_active;
+
   bem_carrier dut (
+`endif
     .clk_sample(clk_sample), .rst_sample_n(1'b1),
     .desc_valid(1'b0), .desc_word(1'b0), .desc_data(64'd0), .desc_lane(2'd0), .time_next(24'd0),
     .wave_valid(1'b0), .wave_write(1'b0), .wave_lane(2'd0), .wave_addr(10'd0), .wave_wdata(32'd0),
