@@ -447,7 +447,7 @@ SIGNOFF_JOBS_darwen_bem_one_lane ?= 4
 # and no earlier release handed off its views, so there is nothing frozen to hold them to.
 # Its abstracts are held to its own layout by check-abstract in make handoff.
 OWN_CHECKS_two_lane := antenna-strict-bad check-abstract-bad check-lef-bad check-views-bad
-OWN_CHECKS_one_lane :=
+OWN_CHECKS_one_lane := workload-bad
 OWN_CHECKS = verify flat-timing flat-timing-shift flat-timing-kit-lib flat-timing-bad clock-spread clock-spread-bad \
     antenna-strict handoff \
     model-timing-bad resolve-sdc-bad $(OWN_CHECKS_$(PRODUCT)) bench-bad lockstep lockstep-bad release-tests \
@@ -498,6 +498,27 @@ endef
 bench-bad:
 	$(foreach case,dac_controls_swap_first dac_controls_no_stage,$(call bench_bad_case,$(case)))
 .PHONY: bench-bad
+
+# The derivative workload's own checks, each against a copy of the tests with one value changed:
+# chains with no room where a lane changes terminal, and a busy bar above its least busy lane.
+# The copy's folder comes first on the include path. Each must fail with its message.
+define workload_bad_case
+	@mkdir -p $(BENCH_BAD)/$(1)
+	sed -f tests/cases/$(1).sed tb/darwen_bem_tests.svh > $(BENCH_BAD)/$(1)/darwen_bem_tests.svh
+	cmp -s tb/darwen_bem_tests.svh $(BENCH_BAD)/$(1)/darwen_bem_tests.svh && { echo "$(1): the change did not apply"; exit 1; } || true
+	$(call bench_run,$(BENCH_BAD)/$(1),$(call design_files,$(TOP)) $(call bench_field,files) -I $(BENCH_BAD)/$(1) $(addprefix -I ,$(call bench_field,inc)),$(bench_top),+test=workload +period_ns=7.142,bench)
+	grep -E 'BENCH (PASS|FAIL)' $(BENCH_BAD)/$(1)/bench.log | cut -c1-240 || tail -5 $(BENCH_BAD)/$(1)/bench.log
+	grep -q 'BENCH FAIL.*$(2)' $(BENCH_BAD)/$(1)/bench.log && ! grep -q 'BENCH PASS' $(BENCH_BAD)/$(1)/bench.log \
+	    || { echo "$(1): not refused"; exit 1; }
+	echo "$(1): fails, as it must"
+
+endef
+
+workload-bad:
+	@test "$(PRODUCT)" = one_lane || { echo "workload-bad: the checks are the one-lane workload's (PRODUCT=one_lane)"; exit 1; }
+	$(call workload_bad_case,workload_one_lane_tight,lost bursts)
+	$(call workload_bad_case,workload_one_lane_busy_bar,below release 1.4)
+.PHONY: workload-bad
 
 # testbench: in Verilator as sign-off runs it, or in the simulator directly
 bench:
