@@ -6,12 +6,13 @@ synth = "build/bem_carrier_one_lane/synth.v"
 def = "build/bem_carrier_one_lane/final.def"
 gds = "build/bem_carrier_one_lane/final.gds"
 
-# Estimate before the first whole run: release 1.4's partition (8.56 mW) less its second lane,
-# whose cells are 47% of its area and which release 1.4's workload keeps busy a fifth of the
-# time, with the one lane as busy as release 1.4's lane 0, about 5.9 mW, with 10% added
+# The estimate written before the first whole run, 6.5 mW, took each lane about as busy as
+# release 1.4's lane 0, a fifth of the time. The derivative's full-load workload keeps each lane
+# busy 57 to 65% of the time, and the first whole run read 9.19 mW (runs/signoff-12.rst). The
+# goal is that figure with 5% added, as release 1.4's goals were set from release 1.3's figures.
 [[goal]]
 figure = "power_mw"
-max = 6.5
+max = 9.7
 
 # the partition alone, with waveform requests back to back while its lane plays
 [[extra_bench]]

@@ -7,11 +7,13 @@ synth = "build/darwen_bem_one_lane/synth.v"
 def = "build/darwen_bem_one_lane/final.def"
 gds = "build/darwen_bem_one_lane/final.gds"
 
-# Estimate before the first whole run: release 1.4's top (47.39 mW) less four times the
-# partitions' difference (8.56 to about 5.9 mW), about 36.8 mW, with 5% added
+# The estimate written before the partition's first whole run, 38.6 mW, rested on partitions of
+# about 5.9 mW. With the partition's first whole run at 9.19 mW, and the top's own cells as in
+# release 1.4 (47.39 mW less four partitions of 8.56 mW, 13.15 mW), the top's estimate before
+# its first whole run is 49.9 mW, with 5% added.
 [[goal]]
 figure = "power_mw"
-max = 38.6
+max = 52.4
 
 # the hardened partition, from its own layout
 [[macro]]
