@@ -590,3 +590,161 @@ fixed in attempt 4 (runs/closure-1.rst).
        (Farrow multiplies -0.049 to +0.323 ns, mixer +0.035 to +0.395 ns with
        the kit's library, same utilization).
      - runs/closure-1.rst (synthesis margin)
+
+Release 1.5 review
+------------------
+
+This review read the plan of the one-lane derivative (*Darwen-BEM
+specification*, section One-lane derivative), the interface's derivative
+section, the RTL with the define, the derivative's layout scripts and sign-off
+configurations, the floorplan check, and the trial layouts with their short
+sign-off timing runs. It linted the RTL with and without the define. Three of
+the rows (R2, R3 and R4) are the cases found before the plan was written: the
+idle ratio near 15% with release 1.4's workload, the bank and plan RAM reads at
+7.142 ns, and a spine macro's keep-out in front of a partition's pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The bench expects two lanes. With the define, the workload fails on
+       fewer than eight bursts at once and reads lane 1's window, and
+       reset_fabric, backtoback, collisions, slip, ordering and plan256 expect
+       bursts on lane 1.
+     - high
+     - The bench takes ``LANES`` where the lane count enters, and each of
+       these runs expects the one-lane outcomes (collisions where release 1.4
+       plays on lane 1). Every two-lane run prints what it printed before.
+     - ``signoff run --only design,bench`` at all four levels; the lockstep
+       against release 1.3 at one lane, every run
+   * - R2
+     - The idle ratio rises toward 15% with the lanes, and the plan names no
+       workload for it. With release 1.4's workload, whose second lane is busy
+       about a quarter of the time, one lane loses bursts to collisions, and an
+       activity dump of that run (whose bench failed) gave 15.4%.
+     - high
+     - The derivative's full load is its own workload, which chains four
+       bursts on each carrier and keeps each lane 574 to 646 per mille busy,
+       against release 1.4's lane 0 at 195 to 239, with no collision (section
+       Full load of the one-lane derivative). The bench fails the workload if a
+       lane falls below 239 per mille or a burst is lost.
+     - ``make power-ratio PRODUCT=one_lane`` (12.1%, bar 15%), the workload's
+       checks and ``make workload-bad``
+   * - R3
+     - A spine macro's keep-out can lie in front of a partition's pins, and
+       the floorplan check's new items (room before the pins, pin order, the
+       2-point utilization bar) had bad cases that no target ran.
+     - high
+     - The terminal RAMs stand 100 um inside the spine's edges. The check holds
+       every SRAM keep-out out of the 40 um before each partition's pins,
+       widened by 40 um at each end, and ``make check-floorplan-bad-one-lane``
+       runs the bad cases in CI.
+     - ``check-floorplan-darwen_bem_one_lane``, the bad cases (each seen to
+       fail), the top's global route with no overflow, its port paths at
+       placement
+   * - R4
+     - The bank reads and the plan RAM read are the derivative's worst paths at
+       7.142 ns (-0.051 and -0.043 ns at placement with ideal clocks), and the
+       balance buffers move the plan RAM's registers later into
+       ``release_hold``.
+     - high
+     - The read-port measures of release 1.4 are kept, and the groups are
+       balanced after the skew is built. Flat timing covers every path at each
+       corner with both libraries.
+     - whole sign-off (partition +0.064 ns, reads), ``make flat-timing``,
+       ``make flat-timing-kit-lib`` with ``PRODUCT=one_lane``
+   * - R5
+     - The balance buffers in front of an SRAM's own buffer take hold margin
+       from the paths into the macro.
+     - medium
+     - Hold repair runs after the balancing in the clock tree stage.
+     - sign-off hold at the fast corner, flat fast hold with both libraries
+   * - R6
+     - The partition's shift-mode hold from ``scan_in[1]`` is +0.019 ns, below
+       release 1.4's +0.032 ns.
+     - medium
+     - None; it passes, and it is listed as a thin margin.
+     - sign-off hold in ``shift`` at the fast corner
+   * - R7
+     - The balancing loops stop silently at their buffer limit, and an unset
+       ``cts_max_skew`` breaks them.
+     - medium
+     - Each loop stops the flow with an error when a pin is still early after
+       the limit. Both derivative levels set ``cts_max_skew``.
+     - the clock tree stage of both derivative levels
+   * - R8
+     - The local skew at the SRAMs is near its limit, and only the slow corner
+       was read.
+     - medium
+     - None needed.
+     - ``make flat-timing PRODUCT=one_lane`` at slow, typical and fast
+       (0.175, 0.109 and 0.072 ns)
+   * - R9
+     - The 2-point bar turns release 1.4's partition (59.98% at placement)
+       from pass to fail, and the derivative's partition finishes at 63.9%.
+     - medium
+     - The bar applies at placement, as the requirements' floorplan check
+       does. Release 1.4's partition is held open by a pending row, since its
+       outline is release 1.0's and its netlist stays as it is.
+     - ``check-floorplan-bem_carrier`` (open), ``check-floorplan-bem_carrier_one_lane``
+   * - R10
+     - Pins are held to release 1.1's order on the placed database only, by
+       order alone, and pins at one place sort by input order.
+     - medium
+     - The pin-order item compares layer and size as well and breaks ties by
+       name. Pins are placed at the floorplan and not moved after it.
+     - ``check-floorplan-darwen_bem_one_lane``, its bad case
+   * - R11
+     - The derivative had no IR drop or power figure, and the grid reports a
+       via missing at a terminal RAM's supply pin in both products.
+     - medium
+     - None to the grid; sign-off's ``grid`` and ``ir`` judge the supplies.
+     - whole sign-off of both derivative levels
+   * - R12
+     - Every top port now runs through the new die's channel or spine stretch,
+       and the short runs timed neither port paths nor the partition pins.
+     - medium
+     - None needed.
+     - whole sign-off (port budgets), ``make model-timing PRODUCT=one_lane``
+   * - R13
+     - ``desc_lane`` and ``wave_lane`` stay two bits, so a partition index of 1
+       reads out of range at one lane, masked only by ``push_accept`` and
+       ``lane_in_range``.
+     - low
+     - The interface requires ``desc_lane`` below ``LANES``; the top never
+       sends another.
+     - carrier_tb ``lane_range``, the lockstep at one lane
+   * - R14
+     - The specification said the RTL had not changed since the freeze.
+     - low
+     - Section RTL freeze lists each change after the freeze.
+     - the specification
+   * - R15
+     - The comments of the derivative's locked limits give 15,000 cells for a
+       one-lane partition and 11,000 a lane, where synthesis gives 16,809.
+     - low
+     - None; the files are locked, and the cell limit of 30,000 still holds.
+     - sign-off ``size``
+   * - R16
+     - The room before the pins covered the pins' span exactly, so a keep-out
+       just past either end passed.
+     - low
+     - The strip is widened by the room at each end.
+     - ``check-floorplan-darwen_bem_one_lane``
+   * - R17
+     - The pin shift is 419.5 track pitches, so rounding decides it.
+     - low
+     - None needed. The shift is printed (-201.12 um) and is a whole number of
+       pitches, and the pin-order item passes.
+     - the floorplan log
+   * - R18
+     - Work in progress in the build rules and the bench was not reviewed.
+     - low
+     - Reviewed at integration.
+     - CI

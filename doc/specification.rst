@@ -1199,6 +1199,53 @@ section Full load of the one-lane derivative. Idle over full load is held to
 the specification's 15%. Release 1.4's own bar of 10% does not bind the
 derivative.
 
+Full load of the one-lane derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With one lane, release 1.4's workload would lose the bursts that it plays on
+lane 1 to collisions. The derivative's workload run (``+test=workload``)
+therefore has a plan of its own, with the terminals, corrections and waveform
+rewrites of release 1.4's. Each carrier c plays a chain of four bursts from
+soon after the boundary to 1,400 samples after it, two from terminal c and then
+two from terminal c + 4. Bursts of one terminal follow each other at the
+lane-busy gap, since corrections move their starts together, and where the
+terminal changes 16 cycles absorb the drift between the two delays.
+
+A lane is counted busy from a burst's start S to its ``busy_until`` of
+S + N + 1, over the superframes from the first boundary on.
+
+.. list-table:: Lane-busy fractions of the workload run (per mille)
+   :header-rows: 1
+
+   * - product
+     - carrier 0
+     - carrier 1
+     - carrier 2
+     - carrier 3
+   * - release 1.4, lane 0
+     - 195
+     - 210
+     - 225
+     - 239
+   * - release 1.4, lane 1
+     - 254
+     - 269
+     - 283
+     - 298
+   * - derivative, its one lane
+     - 646
+     - 622
+     - 598
+     - 574
+
+The run fails if any lane is busy less than 239 per mille (release 1.4's
+busiest lane 0) or if a burst collides or comes late. It peaks at four bursts
+at once, keeps the stream at 1,000 samples per 1,000 cycles, and starts every
+burst 24 cycles after its scheduled start. Idle over full load on the final
+layouts is 12.1% (``make power-ratio PRODUCT=one_lane``), with 145.03 mW at
+full load and the top's own cells at 6.37 mW idle, against 9.7% for release
+1.4. The idle power was not reduced, since the ratio is under 15%.
+
 RTL freeze
 ----------
 
