@@ -9,6 +9,57 @@ ports and registers in the *Darwen-BEM interface*. Figures name the run that gav
 them, and the README says which runs are signed off. The block runs
 ``clk_sample`` at 140 MHz from release 1.4 on.
 
+One-lane derivative (release 1.5)
+---------------------------------
+
+Release 1.5 adds a second product beside release 1.4: ``darwen_bem_one_lane``,
+the same function with one lane in each carrier, on a smaller outline. It plays
+up to four bursts at once, one on each carrier, and holds 15 SRAMs. Ports, pin
+names, clocks, resets, modes, registers and latencies are release 1.4's (start
+24 cycles, fetch 3), and the host sees the differences in *Darwen-BEM
+interface*, section One-lane derivative. Release 1.4's views are unchanged, so
+both products' views can sit in one library.
+
+.. list-table:: The derivative's hand-off
+   :header-rows: 1
+
+   * - item
+     - ``darwen_bem_one_lane``
+   * - cells
+     - ``darwen_bem_one_lane`` (top), ``bem_carrier_one_lane`` (partition,
+       instances ``u_carrier0`` to ``u_carrier3``, the right-hand pair mirrored)
+   * - outline
+     - 2,208.96 x 1,969.38 um (4.35 mm2); partition 804.48 x 965.16 um
+   * - pins
+     - release 1.1's 291 pins on the same edges, layers and sizes and in the
+       same order, moved with the die's centre lines: north and south pins by
+       -201.12 um in x, west and east pins by -351.54 um in y (``make
+       check-floorplan-darwen_bem_one_lane`` holds the order)
+   * - supplies
+     - TopMetal2 straps across the die, as release 1.4
+   * - clocks
+     - ``clk_sample`` 7.142 ns, ``clk_fabric`` 16 ns; mean sample-clock arrival
+       at the top's registers 2.074 ns slow, 1.312 ns typical, 0.879 ns fast
+   * - views
+     - ``build/handoff_one_lane`` from ``make handoff PRODUCT=one_lane``: the
+       merged GDS, both LEFs, Liberty at slow, typical and fast for both
+       levels, netlists, parasitics, each mode's constraints, the usable
+       macro list, the mean clock arrivals and a manifest
+   * - spares
+     - 288 in 32 groups, as release 1.4, all free
+   * - lane count
+     - 1 a carrier; no register states it, and a read of lane 1's waveform
+       window ends with ERROR
+
+The port budgets are release 1.4's and are met on the derivative top's own slow
+model (``make model-timing PRODUCT=one_lane``). The read-port registers of
+each 512x32 are clocked one buffer after the macro, as in release 1.4, but the
+macro and its registers are brought back to the balanced latency of the rest of
+the tree, so a chip-level check sees about 0.16 ns between a macro and its
+registers and no early group (*Darwen-BEM specification*, section One-lane
+derivative). The derivative's LEF has no earlier release to be held to, and
+``check-abstract`` holds it to its own layout.
+
 Release 1.4
 -----------
 
