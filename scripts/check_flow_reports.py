@@ -169,9 +169,9 @@ def main():
             else:
                 result("FAIL", report, text)
 
-    # A pending row that covers nothing that fails must go.
+    # A pending row that covers nothing that fails must go. The floorplan check judges its own.
     for row in rows:
-        if not row["used"]:
+        if not row["used"] and row["check"] not in OTHER_CHECKS:
             result("FAIL", "pending", f"row {row['key']} covers nothing that fails; remove it")
 
     print(f"check_flow_reports {args.level}: {counts['PASS']} passed, {counts['OPEN']} open, "
