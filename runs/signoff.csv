@@ -1,5 +1,10 @@
 name,figure,value
+bem_carrier,bench_carrier0_lane0_busy_permille,195
+bem_carrier,bench_carrier1_lane0_busy_permille,210
+bem_carrier,bench_carrier2_lane0_busy_permille,225
+bem_carrier,bench_carrier3_lane0_busy_permille,239
 bem_carrier,bench_concurrent_bursts_peak,8
+bem_carrier,bench_lane0_busy_permille_min,195
 bem_carrier,bench_max_start_latency_cycles,24
 bem_carrier,bench_min_start_latency_cycles,24
 bem_carrier,bench_start_latency_cycles,24
@@ -33,7 +38,34 @@ bem_carrier_eco,setup_slack_ns,0.526383
 bem_carrier_eco,synth_cells,33284
 bem_carrier_eco,timed_endpoints,18132
 bem_carrier_eco,wire_length_um,1.47222e+06
+bem_carrier_one_lane,bench_carrier0_lane0_busy_permille,646
+bem_carrier_one_lane,bench_carrier1_lane0_busy_permille,622
+bem_carrier_one_lane,bench_carrier2_lane0_busy_permille,598
+bem_carrier_one_lane,bench_carrier3_lane0_busy_permille,574
+bem_carrier_one_lane,bench_concurrent_bursts_peak,4
+bem_carrier_one_lane,bench_lane0_busy_permille_min,574
+bem_carrier_one_lane,bench_max_start_latency_cycles,24
+bem_carrier_one_lane,bench_min_start_latency_cycles,24
+bem_carrier_one_lane,bench_start_latency_cycles,24
+bem_carrier_one_lane,bench_stream_samples_per_kcycle,1000
+bem_carrier_one_lane,cell_area_um2,303952
+bem_carrier_one_lane,core_area_um2,738218
+bem_carrier_one_lane,die_area_um2,776452
+bem_carrier_one_lane,excepted_endpoints,0
+bem_carrier_one_lane,exceptions,4
+bem_carrier_one_lane,hold_slack_ns,0.020662
+bem_carrier_one_lane,period_ns,7.142
+bem_carrier_one_lane,power_mw,9.19446
+bem_carrier_one_lane,setup_slack_ns,0.063628
+bem_carrier_one_lane,synth_cells,16809
+bem_carrier_one_lane,timed_endpoints,9870
+bem_carrier_one_lane,wire_length_um,767354
+darwen_bem,bench_carrier0_lane0_busy_permille,195
+darwen_bem,bench_carrier1_lane0_busy_permille,210
+darwen_bem,bench_carrier2_lane0_busy_permille,225
+darwen_bem,bench_carrier3_lane0_busy_permille,239
 darwen_bem,bench_concurrent_bursts_peak,8
+darwen_bem,bench_lane0_busy_permille_min,195
 darwen_bem,bench_max_start_latency_cycles,24
 darwen_bem,bench_min_start_latency_cycles,24
 darwen_bem,bench_start_latency_cycles,24
@@ -71,3 +103,27 @@ darwen_bem_eco,start_latency_spread_cycles,0
 darwen_bem_eco,synth_cells,22990
 darwen_bem_eco,timed_endpoints,25687
 darwen_bem_eco,wire_length_um,2.31089e+06
+darwen_bem_one_lane,bench_carrier0_lane0_busy_permille,646
+darwen_bem_one_lane,bench_carrier1_lane0_busy_permille,622
+darwen_bem_one_lane,bench_carrier2_lane0_busy_permille,598
+darwen_bem_one_lane,bench_carrier3_lane0_busy_permille,574
+darwen_bem_one_lane,bench_concurrent_bursts_peak,4
+darwen_bem_one_lane,bench_lane0_busy_permille_min,574
+darwen_bem_one_lane,bench_max_start_latency_cycles,24
+darwen_bem_one_lane,bench_min_start_latency_cycles,24
+darwen_bem_one_lane,bench_start_latency_cycles,24
+darwen_bem_one_lane,bench_stream_samples_per_kcycle,1000
+darwen_bem_one_lane,cell_area_um2,566555
+darwen_bem_one_lane,core_area_um2,4.33358e+06
+darwen_bem_one_lane,die_area_um2,4.35028e+06
+darwen_bem_one_lane,excepted_endpoints,4542
+darwen_bem_one_lane,exceptions,16
+darwen_bem_one_lane,hold_slack_ns,0.065328
+darwen_bem_one_lane,max_delays_ns,17.142
+darwen_bem_one_lane,period_ns,7.142
+darwen_bem_one_lane,power_mw,51.9641
+darwen_bem_one_lane,setup_slack_ns,0.073689
+darwen_bem_one_lane,start_latency_spread_cycles,0
+darwen_bem_one_lane,synth_cells,22696
+darwen_bem_one_lane,timed_endpoints,25253
+darwen_bem_one_lane,wire_length_um,2.1729e+06
