@@ -10,7 +10,7 @@ lane 0 (a fifth of the time), where the derivative's workload keeps it 57 to
 65% busy. The goals were then set as the partition's figure with 5% added
 (9.7 mW) and, before the top's first run, the top's estimate from it (52.4 mW).
 The runs below are the second of the partition and the first of the top, with
-``--record``, at commit fc007d7 and the bench of aed2723.
+``--record``, at commits d5cc390 (partition) and 68b3610 (top).
 
 .. code-block:: text
 
