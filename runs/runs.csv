@@ -68,3 +68,14 @@ signoff-11,ea7789a,all,signoff,0.063,0.0,0.032,0,0,581216,33117,"whole sign-off 
 ci-16,ea7789a,all,ci,,,,,,,,".ci/run on a fresh clone with an empty home: 64 passed, 0 failed, 22 min, largest process 2.8 GB"
 ci-17,ffb068f,all,ci,,,,,,,,".ci/run on a fresh clone with an empty home: 64 passed, 0 failed, 21 min, largest process 2.8 GB"
 release-4,ffb068f,all,signoff,0.063,0.0,0.032,0,0,581216,33117,"clean clone make signoff: exit 0 in 73 min, 4.6 GB, SIGNOFF PASS at both levels (32, 33 passed), own checks passed, 37 bad cases failed as they must; layouts with the working copy's digests; --release PASS at both levels (14 and 25 min)"
+synthesis-4,74ddc9d,bem_carrier_one_lane,synthesis,,,,,,247514,16809,"LANES = 1 by BEM_ONE_LANE; release 1.4's netlists byte for byte unchanged; equivalence proved"
+synthesis-4,e3fd214,darwen_bem_one_lane,synthesis,,,,,,424781,22696,"partition as black box; equivalence proved"
+survey-2,e3fd214,bem_carrier_one_lane,4_place,-0.051,,,,,292839,18687,"trial outline 804.48 x 965.16 um at 61.6%; every endpoint below 0 a bank read (64), ideal clocks; same with the kit library"
+survey-2,e3fd214,darwen_bem_one_lane,4_place,-0.043,,,,,535437,26905,"die 2208.96 x 1969.38 um; only the plan RAM reads (32) below 0"
+closure-2,74ddc9d,darwen_bem_one_lane,6_route,,,,0,3,,,"layout 1: three Metal2 spacing markers beside the west terminal RAM's pins, whose pin edge lay off the Metal2 grid; run stopped"
+closure-2,e3fd214,darwen_bem_one_lane,final,0.080,0.0,0.077,0,0,566877,,"layout 2: pin edge on the grid; routed clean"
+closure-2,44043ca,all_one_lane,final,0.064,0.0,0.053,0,0,,,"layouts 3 and 4: SRAM groups and partition clock pins balanced; flat skew 0.385 then 0.298 ns; flat kit-library setup -0.077 ns in the terminal unit"
+closure-2,b7b582e,all_one_lane,final,0.064,0.0,0.053,0,0,566555,,"layout 5: ECO at the top with the kit library; flat +0.064/+0.061 setup, +0.053/+0.025 hold, skew 0.298, local 0.175 ns; idle over full 12.1%, 145.03 mW"
+signoff-12,d5cc390,bem_carrier_one_lane,signoff,0.064,0.0,0.021,0,0,303950,16809,"whole sign-off with --record: SIGNOFF PASS (30 passed, 11 min at -j 8), 9.19 mW; a first run without --record failed the power estimate of 6.5 mW"
+signoff-12,68b3610,darwen_bem_one_lane,signoff,0.074,0.0,0.065,0,0,566560,22696,"whole sign-off with --record: SIGNOFF PASS (31 passed, 35 min at -j 4), 51.96 mW, mutants 30 of 30 and 17 of 20"
+ci-18,68b3610,all,ci,,,,,,,,".ci/run on a fresh clone with an empty home: 98 passed, 1 failed (the flow report check on release 1.4's new pending row, fixed in b7d43d0), 30 min"
