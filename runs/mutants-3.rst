@@ -190,16 +190,24 @@ Figures
      - unchanged
    * - control mutants
      - 17 of 20 (85%, at least 70%)
-     - 18 of 20 expected, with 91 caught by ``plan256``
+     - 18 of 20 (90%), survivors 102 and 105
+
+The mutant checks were then run again on commit db5e8a3 with ``--only mutants``
+and ``-j 4``, each with its own ``--out``. The top caught 30 of 30 and 18 of 20
+(survivors 102 and 105), as expected. The partition's configuration uses the
+same bench, and its check gave 28 of 30 (survivors 20 and 30, as before) and
+19 of 20 control mutants, up from 18. Its control draw now sets 97 and 107
+aside, as mutants that only keep a clock gate open, and shows survivor 112
+(``capture && tag_data_word`` stuck at 1 in ``u_desc_queue.slot_state``,
+bem_desc_queue.sv:243), which was not traced.
 
 Not checked
 -----------
 
-The mutant check was not run again with ``--only mutants``, so 18 of 20 is
-expected from the runs above and not yet a figure of the check. The draw may
-also move, because the bench changed. Mutant 102 was only traced at the ports,
-as in release 1.4. The reasoning for 105 rests on the reset synchronizers' RTL
-and the traces, not on a proof.
+Mutant 102 was only traced at the ports, as in release 1.4. The reasoning for
+105 rests on the reset synchronizers' RTL and the traces, not on a proof.
+Survivor 112 of the partition's new draw was not traced. These runs came after
+the clean clone's release run, which has the bench of commit 5cafbf7.
 
 One disagreement between the model and the design was seen while the case was
 built, and was not followed up. With entries 10 to 12 waiting for their times
