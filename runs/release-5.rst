@@ -1,0 +1,47 @@
+Release 1.5 from a clean clone
+==============================
+
+Commit 5cafbf7 was cloned on 2026-12-24 into a fresh folder with the lock beside
+it, and ``make signoff THREADS=4 SIGNOFF_JOBS_bem_carrier=8
+SIGNOFF_JOBS_bem_carrier_one_lane=8`` ran there: release 1.4's two levels and
+their own checks, then the derivative's. It ended with exit 0 after 2 hours 18
+minutes, and its largest process held 4.6 GB.
+
+.. code-block:: text
+
+   SIGNOFF PASS bem_carrier: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS darwen_bem: 33 passed; not applicable: rebuilt
+   SIGNOFF PASS bem_carrier_one_lane: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS darwen_bem_one_lane: 32 passed; not applicable: frozen, rebuilt
+
+Every own check of both products passed, and each of the 58 bad cases failed as
+it must: 25 for each product (the lane and partition benches, scan shift, reset
+from X, the power ratio and its bars, flat timing, the clock spread, the reset
+trees, the resolved constraints, the timing model, the lockstep with its DAC
+offset and lane cases, the release tests and the two ``dac_controls`` faults)
+and 8 that run once (release 1.4's LEF, view and abstract checks and the strict
+antenna deck's case, 7 markers, and the derivative workload's two faults). The
+strict antenna deck found 0 markers on each top. The final DEFs have the
+digests of the working copy's layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - final DEF, MD5
+     - as
+   * - ``bem_carrier``
+     - 5c64b3b2...
+     - release 1.4's clean clone (runs/release-4.rst)
+   * - ``darwen_bem``
+     - e9f6443c...
+     - release 1.4's clean clone
+   * - ``bem_carrier_one_lane``
+     - f1eee240...
+     - runs/signoff-12.rst
+   * - ``darwen_bem_one_lane``
+     - 9897d1c8...
+     - runs/signoff-12.rst
+
+So release 1.4 is built and signed off on main exactly as it was, and every
+figure of runs/signoff-11.rst and runs/signoff-12.rst holds for this commit.
