@@ -45,3 +45,23 @@ digests of the working copy's layouts:
 
 So release 1.4 is built and signed off on main exactly as it was, and every
 figure of runs/signoff-11.rst and runs/signoff-12.rst holds for this commit.
+
+Then ``signoff run --release``, whose bars leave nothing open, ran in the same
+clone at each level with its own ``--out``, one level at a time, partitions
+first at ``-j 8`` and tops at ``-j 4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - time
+     - largest process
+   * - ``bem_carrier``
+     - SIGNOFF PASS, 32 passed
+     - 9 min 56 s
+     - 4.3 GB
+   * - ``bem_carrier_one_lane``
+     - SIGNOFF PASS, 31 passed
+     - 7 min 48 s
+     - 2.8 GB
