@@ -65,3 +65,20 @@ first at ``-j 8`` and tops at ``-j 4``:
      - SIGNOFF PASS, 31 passed
      - 7 min 48 s
      - 2.8 GB
+   * - ``darwen_bem``
+     - SIGNOFF PASS, 33 passed
+     - 27 min 59 s
+     - 4.6 GB
+   * - ``darwen_bem_one_lane``
+     - SIGNOFF PASS, 32 passed
+     - 25 min 18 s
+     - 4.5 GB
+
+CI (``.ci/run`` in a fresh clone with an empty home, ``THREADS=4``) passed on
+5fa5fac, whose build inputs are those of 5cafbf7: 99 passed, 0 failed, in 30
+minutes. Its peak memory was not measured. The run before it, on 68b3610, had
+98 passed and 1 failed (the flow report check on release 1.4's new pending
+row), fixed in b7d43d0.
+
+Not in this run: the extension of ``plan256`` at one lane and the mutant
+figures it gives (runs/mutants-3.rst), which landed after 5cafbf7.

@@ -79,3 +79,5 @@ closure-2,b7b582e,all_one_lane,final,0.064,0.0,0.053,0,0,566555,,"layout 5: ECO 
 signoff-12,d5cc390,bem_carrier_one_lane,signoff,0.064,0.0,0.021,0,0,303950,16809,"whole sign-off with --record: SIGNOFF PASS (30 passed, 11 min at -j 8), 9.19 mW; a first run without --record failed the power estimate of 6.5 mW"
 signoff-12,68b3610,darwen_bem_one_lane,signoff,0.074,0.0,0.065,0,0,566560,22696,"whole sign-off with --record: SIGNOFF PASS (31 passed, 35 min at -j 4), 51.96 mW, mutants 30 of 30 and 17 of 20"
 ci-18,68b3610,all,ci,,,,,,,,".ci/run on a fresh clone with an empty home: 98 passed, 1 failed (the flow report check on release 1.4's new pending row, fixed in b7d43d0), 30 min"
+ci-19,5fa5fac,all,ci,,,,,,,,".ci/run on a fresh clone with an empty home: 99 passed, 0 failed, 30 min"
+release-5,5cafbf7,all,signoff,0.063,0.0,0.021,0,0,,,"clean clone make signoff: exit 0 in 138 min, 4.6 GB, SIGNOFF PASS at all four levels (32, 33, 31, 32 passed), 58 bad cases failed as they must, DEFs with the working copy's digests; --release PASS at all four (10, 8, 28, 25 min)"
