@@ -75,7 +75,9 @@ set_output_delay {*}$fabric_clock -min 0.0 [get_ports {scan_out[19]}]
 # Both resets assert asynchronously and are released through their synchronizers. The raw
 # ports are bounded to one sample period and get no hold check.
 set_max_delay 7.142 -ignore_clock_latency -from [get_ports {rst_sample_n rst_fabric_n}]
-# Removal at the synchronizers is not checked, because release is synchronized inside.
+# Removal at the synchronizers is not checked, because release is synchronized inside. The AHB
+# slave's flip-flops take rst_fabric_n directly, and the chip releases it on clk_fabric and
+# times that release itself (Darwen-BEM integration notes, section Resets).
 set_false_path -hold -from [get_ports {rst_sample_n rst_fabric_n}]
 
 # The register bridge crosses between the fabric and sample clocks with a request and acknowledge
