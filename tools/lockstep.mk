@@ -16,6 +16,11 @@ LOCKSTEP_LANES_two_lane :=
 LOCKSTEP_LANES_one_lane := 1
 LOCKSTEP_LANES ?= $(LOCKSTEP_LANES_$(PRODUCT))
 
+# Release 1.6's two mends (the walk's fetch rate and a correction's tag) are applied to the
+# reference, so that the lockstep holds every other output to release 1.3. Set it empty for the
+# reference as release 1.3 stands.
+LOCKSTEP_MENDS ?= tests/cases/mends_1_6.patch
+
 # release 1.3's sources
 
 # Every file of the release's top is taken from its commit, and every module and package that
@@ -33,6 +38,9 @@ $(LOCKSTEP)/ref/files.txt: FORCE
 	$(if $(LOCKSTEP_LANES),@sed -i 's/localparam int LANES = [0-9]*;/localparam int LANES = $(LOCKSTEP_LANES);/' $(LOCKSTEP)/ref/source/bem_pkg.sv)
 	$(if $(LOCKSTEP_LANES),@grep -q 'localparam int LANES = $(LOCKSTEP_LANES);' $(LOCKSTEP)/ref/source/bem_pkg.sv \
 	    && echo "release $(LOCKSTEP_RELEASE): LANES set to $(LOCKSTEP_LANES)")
+	$(if $(LOCKSTEP_MENDS),@patch -p2 -s --no-backup-if-mismatch -d $(LOCKSTEP)/ref/source < $(LOCKSTEP_MENDS) \
+	    && echo "release $(LOCKSTEP_RELEASE): $(LOCKSTEP_MENDS) applied" \
+	    || { echo "lockstep: $(LOCKSTEP_MENDS) does not apply to release $(LOCKSTEP_RELEASE)"; exit 1; })
 	@sed -nE 's/^[[:space:]]*(module|package)[[:space:]]+([A-Za-z_][A-Za-z0-9_]*).*/\2/p' $(LOCKSTEP)/ref/source/*.sv \
 	| sort -u > $(LOCKSTEP)/ref/names.txt
 	@sed 's/.*/s\/\\b&\\b\/$(LOCKSTEP_PREFIX)&\/g/' $(LOCKSTEP)/ref/names.txt > $(LOCKSTEP)/ref/rename.sed
@@ -87,7 +95,7 @@ $(LOCKSTEP)/runs/%.log: $(LOCKSTEP)/ref/files.txt FORCE
 	@test -n "$(call lockstep_plusargs,$*)" || { echo "lockstep: no bench run named $*"; exit 1; }
 	$(call bench_run,$(LOCKSTEP)/runs,$(call lockstep_files,$(call design_files,$(TOP))),lockstep_tb,$(call lockstep_args,$*,$(LOCKSTEP_DAC_OFFSET)),$*)
 
-.PHONY: lockstep lockstep-bad lockstep-offset-bad lockstep-lanes-bad
+.PHONY: lockstep lockstep-bad lockstep-offset-bad lockstep-lanes-bad lockstep-mends-bad
 lockstep: $(foreach run,$(lockstep_run_names),$(LOCKSTEP)/runs/$(run).log)
 	@names="$(lockstep_run_names)"; set -- $$names; \
 	[ $$# -eq $(lockstep_run_count) ] && [ $$(printf '%s\n' $$names | sort -u | wc -l) -eq $(lockstep_run_count) ] \
@@ -99,7 +107,7 @@ lockstep: $(foreach run,$(lockstep_run_names),$(LOCKSTEP)/runs/$(run).log)
 # Only dac_controls drives Q to -32768 with INVERT_Q set, so that run is the one that must fail.
 LOCKSTEP_BAD := $(LOCKSTEP)/bad
 LOCKSTEP_BAD_RUN := test_dac_controls
-lockstep-bad: $(LOCKSTEP)/ref/files.txt lockstep-offset-bad lockstep-lanes-bad
+lockstep-bad: $(LOCKSTEP)/ref/files.txt lockstep-offset-bad lockstep-lanes-bad lockstep-mends-bad
 	@mkdir -p $(LOCKSTEP_BAD)
 	sed -f tests/cases/lockstep_invert_wraps.sed rtl/bem_combiner.sv > $(LOCKSTEP_BAD)/bem_combiner.sv
 	cmp -s rtl/bem_combiner.sv $(LOCKSTEP_BAD)/bem_combiner.sv && { echo "lockstep bad case: the fault did not apply"; exit 1; } || true
@@ -138,6 +146,21 @@ lockstep-lanes-bad:
 	grep -q '^LOCKSTEP FAIL' $(LOCKSTEP_LANES_BAD)/runs/$(LOCKSTEP_LANES_BAD_RUN).log && [ $$status -ne 0 ] \
 	    || { echo "lockstep lanes bad case: not refused"; exit 1; }
 	@echo "lockstep lanes bad case: fails, as it must"
+
+# In the fourth, the reference is release 1.3 as it stands, without the mends. The runs written
+# for them must then differ on the DAC stream, with the bench passing on the design.
+LOCKSTEP_MENDS_BAD := $(LOCKSTEP)/mends_bad
+LOCKSTEP_MENDS_BAD_RUNS := test_walk_rate test_correction_cutoff
+lockstep-mends-bad:
+	$(MAKE) -s $(foreach run,$(LOCKSTEP_MENDS_BAD_RUNS),$(LOCKSTEP_MENDS_BAD)/runs/$(run).log) \
+	    LOCKSTEP=$(LOCKSTEP_MENDS_BAD) LOCKSTEP_MENDS=
+	@for run in $(LOCKSTEP_MENDS_BAD_RUNS); do \
+	    log=$(LOCKSTEP_MENDS_BAD)/runs/$$run.log; \
+	    grep -E '^(BENCH|LOCKSTEP) (PASS|FAIL)' $$log | cut -c1-240 || tail -12 $$log; \
+	    grep -q '^BENCH PASS' $$log && grep -qE '^LOCKSTEP FAIL .* mismatches, [1-9][0-9]* on the DAC stream' $$log \
+	        || { echo "lockstep mends bad case: $$run not refused on the DAC stream"; exit 1; }; \
+	done
+	@echo "lockstep mends bad case: fails, as it must"
 
 # Directed release tests, each its own run of tests/release_tb.sv
 
