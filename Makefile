@@ -451,7 +451,7 @@ OWN_CHECKS_one_lane := workload-bad
 OWN_CHECKS = verify flat-timing flat-timing-shift flat-timing-kit-lib flat-timing-bad clock-spread clock-spread-bad \
     antenna-strict handoff \
     model-timing-bad resolve-sdc-bad $(OWN_CHECKS_$(PRODUCT)) bench-bad lockstep lockstep-bad release-tests \
-    release-tests-bad reset-tree reset-tree-bad eq-final-$(CARRIER) eq-final-$(TOP)
+    release-tests-bad walk-lag walk-lag-bad reset-tree reset-tree-bad eq-final-$(CARRIER) eq-final-$(TOP)
 
 # One check at a time within a product, because several of them read what an earlier one
 # wrote (the hand-off views) or share a folder.
@@ -519,6 +519,40 @@ workload-bad:
 	$(call workload_bad_case,workload_one_lane_tight,lost bursts)
 	$(call workload_bad_case,workload_one_lane_busy_bar,below release 1.4)
 .PHONY: workload-bad
+
+# Walk lag: every bench run beside a monitor of the scheduler's terminal reads, held to the
+# latest processing cycles of the specification (section Walk and cut-off). In the bad case the
+# bound for an entry that follows another is 7 cycles, and the walk_rate test reaches 8.
+WALK_LAG := $(CHECKS)/walk_lag$(SUFFIX)
+WALK_LAG_BAD_RUN := test_plan256_walk_rate
+walk_lag_files = $(call design_files,$(TOP)) $(call bench_field,files) $(addprefix -I ,$(call bench_field,inc)) \
+    tests/walk_lag_tb.sv
+walk_lag_args = $(call lockstep_plusargs,$(1)) +period_ns=$(LOCKSTEP_PERIOD_NS)
+
+$(WALK_LAG)/runs/%.log: FORCE
+	@test -n "$(call lockstep_plusargs,$*)" || { echo "walk lag: no bench run named $*"; exit 1; }
+	$(call bench_run,$(WALK_LAG)/runs,$(walk_lag_files),walk_lag_tb,$(call walk_lag_args,$*),$*)
+
+.PHONY: walk-lag walk-lag-bad
+walk-lag: $(foreach run,$(lockstep_run_names),$(WALK_LAG)/runs/$(run).log)
+	@status=0; for run in $(lockstep_run_names); do \
+	    log=$(WALK_LAG)/runs/$$run.log; \
+	    line=$$(grep -E '^WALK_LAG (PASS|FAIL)' $$log | tail -1); \
+	    if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log && echo "$$line" | grep -q '^WALK_LAG PASS'; then \
+	        echo "walk lag $$run: pass, $$line"; \
+	    else \
+	        echo "walk lag $$run: FAIL, $${line:-no verdict}"; grep -m4 -E 'walk lag:|BENCH FAIL' $$log | cut -c1-240; \
+	        status=1; \
+	    fi; \
+	done; exit $$status
+
+walk-lag-bad:
+	$(call bench_run,$(WALK_LAG)/bad,$(walk_lag_files),walk_lag_tb,$(call walk_lag_args,$(WALK_LAG_BAD_RUN)) +walk_lag_other=7,$(WALK_LAG_BAD_RUN))
+	@grep -E '^(BENCH|WALK_LAG) (PASS|FAIL)' $(WALK_LAG)/bad/$(WALK_LAG_BAD_RUN).log | cut -c1-240 || tail -12 $(WALK_LAG)/bad/$(WALK_LAG_BAD_RUN).log
+	@grep -m2 'walk lag:' $(WALK_LAG)/bad/$(WALK_LAG_BAD_RUN).log | cut -c1-240 || true
+	@grep -q '^WALK_LAG FAIL' $(WALK_LAG)/bad/$(WALK_LAG_BAD_RUN).log && grep -q 'walk lag: .* above 7 for any other entry' $(WALK_LAG)/bad/$(WALK_LAG_BAD_RUN).log \
+	    || { echo "walk lag bad case: not refused"; exit 1; }
+	@echo "walk lag bad case: fails, as it must"
 
 # testbench: in Verilator as sign-off runs it, or in the simulator directly
 bench:

@@ -66,12 +66,12 @@
       "+test=reset_sample",
       "+test=reset_fabric",
       "+test=fraction",
-      "+test=corrections",
+      "+test=corrections,correction_cutoff",
       "+test=backtoback",
       "+test=collisions",
       "+test=slip",
       "+test=ordering",
-      "+test=plan256",
+      "+test=plan256,walk_rate",
       "+test=dac_controls"
     ]
   },

@@ -141,7 +141,11 @@ whose boundary is B starts in the cycle at network time ``B - WALK_LEAD``, with
 next cycle on it numbers the superframe being walked. The first walked superframe after reset is number 1.
 
 Entry e is processed no earlier than the cycle at network time
-``B + offset - WALK_LEAD``, and at most one entry every four cycles. Before it
+``B + offset - WALK_LEAD``, and at most one entry every four cycles. It is
+processed no later than 8 cycles after the later of that cycle and four cycles
+after the previous entry. The first entry of a walk may take 24 cycles, and an
+entry that waited for room in the store is processed within 20 cycles of the
+room appearing. Before it
 reads the first terminal of a walk, the scheduler waits until no correction
 accepted before the cut-off is still waiting in the correction queue (at most 16
 cycles). If the next cut-off comes before the walk has ended, the rest of the
@@ -320,21 +324,21 @@ A correction is one 64-bit word on ``corr_data``, taken in a cycle with
 
 A correction taken in a cycle in which ``SF_COUNT`` reads k gets the tag k+1.
 A pending change is due when its valid bit is set and its tag differs from
-``SF_COUNT + 1``. Whether a change is due is judged when the entry is read,
-against ``SF_COUNT`` at that time. For a correction this is its
-read-modify-write, up to 16 cycles after it was taken, so a correction taken
-just before a cut-off to a terminal whose change is pending finds that change
-due (folded) once the cut-off has passed. The bursts of every superframe are the
-same either way; only the stored pending fields differ. Folding a due change sets
+``SF_COUNT + 1``. The scheduler judges this at its terminal read, against
+``SF_COUNT`` at that time. A correction is judged against its own tag instead,
+at its read-modify-write, which comes up to 20 cycles after it was taken. It
+adds to a pending change with the same tag and keeps that tag, and it first
+folds a pending change with another tag. So the cycle in which the write comes
+round, before or after a cut-off or a sample reset, changes nothing. Folding a due change sets
 ``delay = clamp(delay + timing, 0, 32767)`` and
 ``gain = clamp(gain + power, 0, 4095)``, and clears the valid bits.
 
 The scheduler folds a due change at every terminal read of the walk, so a
 correction taken before the cut-off of superframe k+1 applies to every burst of
 that superframe and none before it. A correction is written into the entry by
-read-modify-write. If the entry already holds a due change, that change is
-folded into the state in the same write, and the new change is stored with its
-own tag. If the entry holds a change that is not yet due, the new timing and
+read-modify-write. If the entry holds a change with another tag, that change
+is folded into the state in the same write, and the new change is stored with
+its own tag. If the entry holds a change with the same tag, the new timing and
 power changes are added to it (each clamped to its field), and each valid bit is
 the OR of the two. So with two corrections A (taken in superframe 10) and B
 (taken during the walk of 11, after the cut-off), A applies in 11 and B in 12.
@@ -1274,3 +1278,16 @@ failing test, and is listed here with it.
        which sets ``LANES`` to 1 and names the derivative's cells; without it,
        synthesis gives release 1.4's netlists byte for byte
      - section One-lane derivative
+   * - 1.6
+     - the plan fetch reads the next entry's first word in the cycle in which
+       the second word of the one before returns
+     - invalid entries, and valid ones due one at a time, took five cycles
+       each, so a plan within the burst-rate limit lost bursts as late
+       (section Walk and cut-off; test ``walk_rate``)
+   * - 1.6
+     - a correction's merge judges the stored change against the correction's
+       own tag
+     - a correction taken in the last cycles before a cut-off, or written in
+       the first cycles of a sample reset, was folded apart from a change with
+       the same tag, and a clamp then changed the burst (section Corrections;
+       test ``correction_cutoff``)

@@ -94,3 +94,12 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/fault_sat_shift_ignored.patch"
 fails = "bench"
+
+# Release 1.6's mends, each against the test written for it
+[[fault]]
+patch = "tests/cases/fault_walk_five_cycles.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_correction_judged_at_write.patch"
+fails = "bench"
