@@ -150,7 +150,7 @@ lockstep-lanes-bad:
 # In the fourth, the reference is release 1.3 as it stands, without the mends. The runs written
 # for them must then differ on the DAC stream, with the bench passing on the design.
 LOCKSTEP_MENDS_BAD := $(LOCKSTEP)/mends_bad
-LOCKSTEP_MENDS_BAD_RUNS := test_walk_rate test_correction_cutoff
+LOCKSTEP_MENDS_BAD_RUNS := test_plan256_walk_rate test_corrections_correction_cutoff
 lockstep-mends-bad:
 	$(MAKE) -s $(foreach run,$(LOCKSTEP_MENDS_BAD_RUNS),$(LOCKSTEP_MENDS_BAD)/runs/$(run).log) \
 	    LOCKSTEP=$(LOCKSTEP_MENDS_BAD) LOCKSTEP_MENDS=
