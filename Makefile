@@ -30,7 +30,8 @@ base_level = $(patsubst %_one_lane,%,$(1))
 # one that writes a view of each corner gets a CORNERS_ entry, so that it runs once for each.
 STAGES ?= floorplan pdn place cts route finish
 STAGES_bem_carrier ?= floorplan pdn place cts route eco finish abstract
-STAGES_darwen_bem ?= $(STAGES) abstract
+# The top takes antenna diodes by ECO on its routed database (runs/mends-1.rst).
+STAGES_darwen_bem ?= floorplan pdn place cts route diodes finish abstract
 STAGES_bem_carrier_one_lane ?= $(STAGES_bem_carrier)
 # The derivative's top sizes cells on its routed database until setup holds with the kit's
 # later cell library too, as the partitions do (runs/closure-2.rst).

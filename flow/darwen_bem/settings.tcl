@@ -179,3 +179,10 @@ set ::flow(cts_cluster_size) 8
 set ::flow(cts_buffer_distance) 100
 set ::flow(cts_max_skew) 0.15
 set ::top(sram_clock_buffer) sg13g2_buf_8
+
+# Antenna diodes by ECO on the routed top, on the nets that the strict antenna
+# deck finds at its limit (runs/mends-1.rst). The derivative keeps its own ECO.
+if {$::design eq "darwen_bem"} {
+  set ::flow(diode_nets) {_00401_}
+  set ::flow(finish_from) 6_diodes.odb
+}
