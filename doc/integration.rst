@@ -9,6 +9,46 @@ ports and registers in the *Darwen-BEM interface*. Figures name the run that gav
 them, and the README says which runs are signed off. The block runs
 ``clk_sample`` at 140 MHz from release 1.4 on.
 
+Release 1.6
+-----------
+
+Release 1.6 mends two faults in the top's RTL, which both products share, and
+changes nothing else a host or the chip sees. The walk now keeps four cycles
+an entry, so a plan within the burst-rate limit no longer loses bursts as late.
+A correction is judged by its own tag, so two corrections taken before a
+cut-off add whatever the cycle in which the second one's write comes round
+(*Darwen-BEM specification*, sections Walk and cut-off and Corrections). Ports,
+registers, latencies (start 24 cycles, fetch 3) and the period are unchanged. A
+lockstep simulation of release 1.3's RTL with the two mends applied matches
+every output in every cycle of every bench run (``make lockstep``); without
+the mends, the runs that hold the two new tests differ on the DAC stream.
+
+Both tops, ``darwen_bem`` and ``darwen_bem_one_lane``, are laid out again with
+their own scripts. Outlines, pins and pin order stay as they were, and the
+partitions are not laid out again: their final layouts have release 1.5's
+digests, so their views are unchanged. Every view of the two tops is new. The
+mean sample-clock arrival at the top's registers moves with the new trees:
+
+.. list-table:: Mean ``clk_sample`` arrival at the top's registers, ns
+   :header-rows: 1
+
+   * - top
+     - slow
+     - typical
+     - fast
+   * - ``darwen_bem``, release 1.6 (release 1.4)
+     - 1.997 (2.267)
+     - 1.264 (1.415)
+     - 0.848 (0.929)
+   * - ``darwen_bem_one_lane``, release 1.6 (release 1.5)
+     - 2.019 (2.074)
+     - 1.284 (1.312)
+     - 0.867 (0.879)
+
+The chip must balance the block's clock input to the new figures, which the
+hand-off gives in ``darwen_bem_CORNER_arrival.txt``. The port budgets are met on
+each top's own slow model (``make handoff``, ``make handoff PRODUCT=one_lane``).
+
 One-lane derivative (release 1.5)
 ---------------------------------
 
@@ -39,7 +79,8 @@ both products' views can sit in one library.
      - TopMetal2 straps across the die, as release 1.4
    * - clocks
      - ``clk_sample`` 7.142 ns, ``clk_fabric`` 16 ns; mean sample-clock arrival
-       at the top's registers 2.074 ns slow, 1.312 ns typical, 0.879 ns fast
+       at the top's registers 2.019 ns slow, 1.284 ns typical, 0.867 ns fast
+       (release 1.6)
    * - views
      - ``build/handoff_one_lane`` from ``make handoff PRODUCT=one_lane``: the
        merged GDS, both LEFs, Liberty at slow, typical and fast for both

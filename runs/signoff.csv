@@ -70,20 +70,20 @@ darwen_bem,bench_max_start_latency_cycles,24
 darwen_bem,bench_min_start_latency_cycles,24
 darwen_bem,bench_start_latency_cycles,24
 darwen_bem,bench_stream_samples_per_kcycle,1000
-darwen_bem,cell_area_um2,575938
+darwen_bem,cell_area_um2,576607
 darwen_bem,core_area_um2,6.95987e+06
 darwen_bem,die_area_um2,6.97961e+06
 darwen_bem,excepted_endpoints,4582
 darwen_bem,exceptions,16
-darwen_bem,hold_slack_ns,0.072884
+darwen_bem,hold_slack_ns,0.074127
 darwen_bem,max_delays_ns,17.142
 darwen_bem,period_ns,7.142
-darwen_bem,power_mw,47.3885
-darwen_bem,setup_slack_ns,0.080901
+darwen_bem,power_mw,47.3985
+darwen_bem,setup_slack_ns,0.085484
 darwen_bem,start_latency_spread_cycles,0
-darwen_bem,synth_cells,23248
+darwen_bem,synth_cells,23228
 darwen_bem,timed_endpoints,25709
-darwen_bem,wire_length_um,2.38629e+06
+darwen_bem,wire_length_um,2.31436e+06
 darwen_bem_eco,bench_concurrent_bursts_peak,8
 darwen_bem_eco,bench_max_start_latency_cycles,24
 darwen_bem_eco,bench_min_start_latency_cycles,24
@@ -113,17 +113,17 @@ darwen_bem_one_lane,bench_max_start_latency_cycles,24
 darwen_bem_one_lane,bench_min_start_latency_cycles,24
 darwen_bem_one_lane,bench_start_latency_cycles,24
 darwen_bem_one_lane,bench_stream_samples_per_kcycle,1000
-darwen_bem_one_lane,cell_area_um2,566555
+darwen_bem_one_lane,cell_area_um2,567276
 darwen_bem_one_lane,core_area_um2,4.33358e+06
 darwen_bem_one_lane,die_area_um2,4.35028e+06
 darwen_bem_one_lane,excepted_endpoints,4542
 darwen_bem_one_lane,exceptions,16
-darwen_bem_one_lane,hold_slack_ns,0.065328
+darwen_bem_one_lane,hold_slack_ns,0.081165
 darwen_bem_one_lane,max_delays_ns,17.142
 darwen_bem_one_lane,period_ns,7.142
 darwen_bem_one_lane,power_mw,51.9641
-darwen_bem_one_lane,setup_slack_ns,0.073689
+darwen_bem_one_lane,setup_slack_ns,0.080054
 darwen_bem_one_lane,start_latency_spread_cycles,0
-darwen_bem_one_lane,synth_cells,22696
+darwen_bem_one_lane,synth_cells,22683
 darwen_bem_one_lane,timed_endpoints,25253
-darwen_bem_one_lane,wire_length_um,2.1729e+06
+darwen_bem_one_lane,wire_length_um,2.28324e+06
