@@ -139,14 +139,18 @@ then found one net at its limit, where release 1.4's layout had none:
    MARKER Ant.b_Metal4 in darwen_bem at (1369.39, 698.15): cumulative metal ratio 200.0
    ... the same on Metal5, TopMetal1 and TopMetal2, at two shapes: 8 markers
 
-The net runs from the terminal RAM's ``A_DOUT[16]`` to ``rebuffer9984``, with
-a Metal4 ratio of 178 and no diode counted, since the deck counts no driver
-that only a higher metal joins. The router's own check passes it. A new stage
-of the two-lane top, ``diodes``, puts a diode beside each gate of the listed
-nets with every other cell held, and routes those nets again: 1 diode, 0
-router violations, 0 antenna nets, setup slack +0.088 ns before and after. The
-sign-off slack is unchanged (+0.085 and +0.074 ns) and the final netlist is
-proved equal to the RTL again.
+The marked gate is the input of ``output216``, the buffer of an output port,
+on ``net3228`` from ``rebuffer3227``. Its Metal4 ratio is 178 and the deck
+counts no diode there, since the strict copy takes only a diffusion above
+0.16 um2 as one and the small driver's is not. The router's own check passes
+it. A new stage of the two-lane top, ``diodes``, puts a diode beside each gate
+of the listed nets with every other cell held, and routes those nets again: 1
+diode, 0 router violations, 0 antenna nets, setup slack +0.088 ns before and
+after. The first try named the wrong net (the terminal RAM's ``A_DOUT[16]`` to
+``rebuffer9984``, the cell beside the marker), and the deck still showed the
+same 8 markers. With ``net3228`` listed, the sign-off slack is unchanged
+(+0.085 and +0.074 ns) and the final netlist is proved equal to the RTL
+again.
 
 The surviving control mutants are release 1.5's: 102 ('~fetch_done' stuck at 1
 in the fetch's first read, which no port shows and only the release tests

@@ -183,6 +183,6 @@ set ::top(sram_clock_buffer) sg13g2_buf_8
 # Antenna diodes by ECO on the routed top, on the nets that the strict antenna
 # deck finds at its limit (runs/mends-1.rst). The derivative keeps its own ECO.
 if {$::design eq "darwen_bem"} {
-  set ::flow(diode_nets) {_00401_}
+  set ::flow(diode_nets) {net3228}
   set ::flow(finish_from) 6_diodes.odb
 }
