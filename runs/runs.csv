@@ -81,3 +81,6 @@ signoff-12,68b3610,darwen_bem_one_lane,signoff,0.074,0.0,0.065,0,0,566560,22696,
 ci-18,68b3610,all,ci,,,,,,,,".ci/run on a fresh clone with an empty home: 98 passed, 1 failed (the flow report check on release 1.4's new pending row, fixed in b7d43d0), 30 min"
 ci-19,5fa5fac,all,ci,,,,,,,,".ci/run on a fresh clone with an empty home: 99 passed, 0 failed, 30 min"
 release-5,5cafbf7,all,signoff,0.063,0.0,0.021,0,0,,,"clean clone make signoff: exit 0 in 138 min, 4.6 GB, SIGNOFF PASS at all four levels (32, 33, 31, 32 passed), 58 bad cases failed as they must, DEFs with the working copy's digests; --release PASS at all four (10, 8, 28, 25 min)"
+mends-1,2a423af,darwen_bem_one_lane,final,0.080,0.0,0.081,0,0,567276,29262,"release 1.6 layout with the walk and correction mends; sign-off slack group; flat +0.064/+0.061 setup, +0.066/+0.037 hold; strict antenna deck 0 markers; mutants 30/30, 18/20"
+mends-1,2a423af,darwen_bem,final,0.085,0.0,0.074,0,0,576607,29582,"release 1.6 layout before the diode; whole sign-off PASS (32) in the working copy; flat +0.063/+0.051 setup, +0.076/+0.067 hold; strict antenna deck 8 markers on net3228"
+mends-1,b1a4e16,darwen_bem,final,0.085,0.0,0.074,0,0,,,"diode ECO on net3228 (1 diode, 0 router violations, 0 antenna nets); slack unchanged; an earlier try on the wrong net (e232130) left the 8 markers"
