@@ -84,3 +84,4 @@ release-5,5cafbf7,all,signoff,0.063,0.0,0.021,0,0,,,"clean clone make signoff: e
 mends-1,2a423af,darwen_bem_one_lane,final,0.080,0.0,0.081,0,0,567276,29262,"release 1.6 layout with the walk and correction mends; sign-off slack group; flat +0.064/+0.061 setup, +0.066/+0.037 hold; strict antenna deck 0 markers; mutants 30/30, 18/20"
 mends-1,2a423af,darwen_bem,final,0.085,0.0,0.074,0,0,576607,29582,"release 1.6 layout before the diode; whole sign-off PASS (32) in the working copy; flat +0.063/+0.051 setup, +0.076/+0.067 hold; strict antenna deck 8 markers on net3228"
 mends-1,b1a4e16,darwen_bem,final,0.085,0.0,0.074,0,0,,,"diode ECO on net3228 (1 diode, 0 router violations, 0 antenna nets); slack unchanged; an earlier try on the wrong net (e232130) left the 8 markers"
+ci-20,b1a4e16,all,ci,,,,,,,,".ci/run on a fresh clone with an empty home: 102 passed, 0 failed, 40 min, 3.4 GB"
