@@ -22,3 +22,58 @@ constrained,exceptions --record``): its wire length moved 5%. Its power was
 left at release 1.5's record, because the top's power reads the partition's
 own sign-off, which that build did not yet have. A first such run with the
 power check wrote 15.1 mW, the top's own cells alone, and was not kept.
+
+Clean clone
+-----------
+
+Commit b1a4e16 was cloned into a fresh folder with the lock beside it, and
+``make signoff THREADS=4 SIGNOFF_JOBS_bem_carrier=8
+SIGNOFF_JOBS_bem_carrier_one_lane=8`` started there at 00:18. The release 1.4
+product (two lanes) comes first:
+
+.. code-block:: text
+
+   SIGNOFF PASS bem_carrier: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS darwen_bem: 33 passed; not applicable: rebuilt
+
+Both record checks passed (24 and 26 figures within 2% of runs/signoff.csv).
+The final DEFs have the working copy's digests: ``bem_carrier`` 5c64b3b2
+(release 1.5's), ``darwen_bem`` dafb8351 (new, with the diode).
+
+.. list-table:: Sign-off figures of the clean clone
+   :header-rows: 1
+
+   * - figure
+     - ``bem_carrier``
+     - ``darwen_bem`` (release 1.4)
+   * - setup at slow, hold at fast
+     - +0.063, +0.032 ns
+     - +0.085, +0.074 ns (+0.081, +0.073)
+   * - power
+     - 8.56 mW
+     - 47.40 mW (47.39)
+   * - synthesized and placed cells
+     - 33,117 and 37,681
+     - 23,228 and 29,583 (23,248 synthesized)
+   * - cell area, wire length
+     - 581,216 um2, 1.49 m
+     - 576,613 um2 (575,938), 2.31 m (2.39)
+   * - static IR drop
+     - 0.030%
+     - 0.083% (0.074%)
+   * - mutants, all and control
+     - 28 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+   * - lines and branches covered
+     - 99.10%, 99.19%
+     - 99.02%, 97.58%
+
+The two-lane product's own checks then passed, each with its bad cases failing
+as they must (29 verdict lines): scan shift through all 20 chains, reset from X,
+the power ratio (top idle 6.392 mW, idle over full load 9.7% at 196.65 mW, as
+release 1.4), flat timing (setup +0.063 ns, skew 0.464 ns, local skew 0.176 ns
+at the plan RAM), the clock spread, the strict antenna deck (0 markers), the
+hand-off views with the LEF and view checks, the lockstep against release 1.3
+with the mends (12 of 12) and its four bad cases, the release tests, the walk
+lag (8, 1 and 8 cycles) and its bad case, the reset trees and the final
+netlists' equivalence. The run went on to the derivative at 02:03.
