@@ -69,7 +69,7 @@ The final DEFs have the working copy's digests: ``bem_carrier`` 5c64b3b2
      - 99.02%, 97.58%
 
 The two-lane product's own checks then passed, each with its bad cases failing
-as they must (29 verdict lines): scan shift through all 20 chains, reset from X,
+as they must: scan shift through all 20 chains, reset from X,
 the power ratio (top idle 6.392 mW, idle over full load 9.7% at 196.65 mW, as
 release 1.4), flat timing (setup +0.063 ns, skew 0.464 ns, local skew 0.176 ns
 at the plan RAM), the clock spread, the strict antenna deck (0 markers), the
