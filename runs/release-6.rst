@@ -77,3 +77,54 @@ hand-off views with the LEF and view checks, the lockstep against release 1.3
 with the mends (12 of 12) and its four bad cases, the release tests, the walk
 lag (8, 1 and 8 cycles) and its bad case, the reset trees and the final
 netlists' equivalence. The run went on to the derivative at 02:03.
+
+The derivative's half:
+
+.. code-block:: text
+
+   SIGNOFF PASS bem_carrier_one_lane: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS darwen_bem_one_lane: 32 passed; not applicable: frozen, rebuilt
+
+The final DEFs are ``bem_carrier_one_lane`` f1eee240 (release 1.5's) and
+``darwen_bem_one_lane`` 388a9be9 (the working copy's). The top's power, 51.88
+mW, is within 0.2% of the release 1.5 figure that its record kept, so the
+record check passed without a new power row.
+
+.. list-table:: Sign-off figures of the clean clone, derivative
+   :header-rows: 1
+
+   * - figure
+     - ``bem_carrier_one_lane``
+     - ``darwen_bem_one_lane`` (release 1.5)
+   * - setup at slow, hold at fast
+     - +0.064, +0.021 ns
+     - +0.080, +0.081 ns (+0.074, +0.065)
+   * - power
+     - 9.19 mW
+     - 51.88 mW (51.96; goal 52.4)
+   * - synthesized and placed cells
+     - 16,809 and 19,407
+     - 22,683 and 29,262
+   * - cell area, wire length
+     - 303,952 um2, 0.77 m
+     - 567,276 um2 (566,555), 2.28 m (2.17)
+   * - static IR drop
+     - 0.023%
+     - 0.073% (0.059%)
+   * - mutants, all and control
+     - 28 of 30, 19 of 20
+     - 30 of 30, 18 of 20
+   * - lines and branches covered
+     - 99.10%, 99.19%
+     - 99.02%, 97.58%
+
+The derivative's own checks then passed with their bad cases failing as they
+must: idle over full load 12.1% (limit 15%), the strict antenna deck 0
+markers, the lockstep against release 1.3 at one lane with the mends 12 of 12,
+the walk lag (8, 1 and 8 cycles), the workload's two faults and the rest of the
+set as for the two-lane product. ``make signoff`` ended with exit 0 after 3
+hours 14 minutes, and its largest process held 4.6 GB. It took an hour longer
+than release 1.5's clean clone, mostly because the tops' faults check now runs
+19 faults and CI ran beside the first 40 minutes.
+
+Not run: ``signoff run --release`` for release 1.6.
