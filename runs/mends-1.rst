@@ -52,7 +52,7 @@ Bench and model
 ---------------
 
 The model now takes a correction by the same rule and adds nothing from a
-pending field whose valid bit is clear. Its bench issue for a correction near
+pending field whose valid bit is clear. Its bench error for a correction near
 the cut-off is gone, since the outcome no longer depends on the write's cycle.
 Sign-off allows 12 bench runs, so a run may now name several tests, each after
 both resets: ``corrections,correction_cutoff`` and ``plan256,walk_rate``. Each
