@@ -154,7 +154,8 @@ Top-level ports
      - 1
      - sample
      - east
-     - high in every cycle outside the sample reset
+     - high in every cycle outside the sample reset and the two cycles after
+       its release
    * - ``scan_en``
      - in
      - 1
@@ -220,6 +221,7 @@ Address map
      - read, write
 
 A read of a lane number of ``LANES`` or more, and any other address, ends with
+ERROR. An offset of the register window that the table does not list ends with
 ERROR. Reserved register bits read as zero.
 
 Registers
@@ -240,12 +242,16 @@ Registers
      - 0 ``RUN`` (walk enable); 5:4 ``SHIFT``, combiner shift; 8 ``SWAP_IQ``,
        I and Q exchanged at the DAC port; 9 ``INVERT_Q``, Q negated at the DAC
        port, ahead of the exchange (both release 1.1; reserved and read as zero
-       in release 1.0)
+       in release 1.0). Clearing ``RUN`` ends no walk in progress; it keeps
+       later cut-offs from starting one.
    * - 0x004
      - ``STATUS``
      - RO, bit 17 write-one-to-clear
      - 0
-     - 11:0 lane active, carrier c lane l at bit 3c + l; 16 strobe seen;
+     - 11:0 lane active, carrier c lane l at bit 3c + l. For a burst with
+       start S and length N the lane's bit is 1 at least from local time
+       S - 10 to S + N + 9, and is 0 before S - 64 and after S + N + 63
+       unless another burst holds the lane. Bit 16 strobe seen;
        17 ``SAT_SEEN``, the composite stream has clipped since it was last
        cleared (release 1.3; read as zero before). A clamped sample on
        ``dac_i`` and ``dac_q`` in cycle d sets it from cycle d-1, and a read
@@ -258,7 +264,8 @@ Registers
      - ``SF_LEN``
      - RW
      - 0
-     - 31:0 superframe length in samples
+     - 31:0 superframe length in samples. At least 164; with less no walk
+       takes place.
    * - 0x00C
      - ``SF_COUNT``
      - RO
@@ -310,8 +317,8 @@ Registers
      - 0
      - 23:0 carrier frequency, s24, 2^-24 cycle per sample
 
-Counters stop at 0xFFFF. A write to a read-only register has no effect and ends
-with OKAY.
+Counters stop at 0xFFFF. An event in the cycle of a clearing write is not
+counted. A write to a read-only register has no effect and ends with OKAY.
 
 Requests that meet
 ------------------
@@ -325,10 +332,13 @@ Requests that meet
      - The read wins. The write waits in the lane's one-entry buffer, at most
        three cycles, and the read returns the old word.
    * - plan write and the walk
-     - The walk reads an entry when its time comes. A write performed before
-       that read is seen; the order against a write in the same superframe is
-       otherwise free. Plans for the next superframe are written after the
-       walk has passed the entries.
+     - The walk reads each entry ahead of its time, from its cut-off on. A
+       write performed before the cut-off is seen by that walk; one performed
+       after it may be seen in that superframe or only in the next. Plans for
+       the next superframe are written after the walk has passed the entries.
+   * - ``SF_LEN`` or ``RUN`` written around a strobe or a cut-off
+     - That strobe's B uses the old or the new ``SF_LEN``, and that cut-off's
+       walk may start or not.
    * - correction and the scheduler's terminal read
      - Both are performed in the terminal unit's frame; the correction sees the
        scheduler's written-back state. Tags follow the cut-off as the
@@ -470,7 +480,8 @@ in the derivative.
      - lane active at bit 3c, bits 3c + 1 and 3c + 2 read as zero
    * - ``COLLISION_COUNT``
      - a burst whose carrier has both lanes busy at its start, or whose
-       ``contention`` start falls before either lane's ``busy_until``
+       ``contention`` start falls before the ``busy_until`` of at least one
+       lane
      - a burst whose carrier's lane is busy at its start, or whose
        ``contention`` start falls before the lane's ``busy_until``
    * - partition ``sum_i``, ``sum_q``

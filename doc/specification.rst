@@ -77,7 +77,8 @@ that cycle and marks a superframe boundary. The time base then sets
 ``NET_OFFSET = ncr_time - local_time`` for that cycle. If a strobe has been seen
 before and the new offset differs from the old one, ``SLIP_COUNT`` increments.
 Bursts that are already sorted, queued or playing keep their local start times,
-so a slip never moves or breaks them. Later walks use the new offset.
+so a slip never moves or breaks them. Later walks use the new offset. A walk
+keeps the B and ``NET_OFFSET`` of its cut-off for all its entries.
 
 The time base also predicts the next boundary as ``B = ncr_time + SF_LEN`` in
 network time. Inside each partition a copy of the local time is kept that equals
@@ -120,7 +121,8 @@ The plan SRAM (512x32) holds 256 entries of two words. Entry ``e`` is at words
      - ``contention``, the burst is in a contention slot
    * - P1
      - 25
-     - ``valid``; an entry with 0 is skipped
+     - ``valid``; an entry with 0 plays no burst, and its ``last`` still ends
+       the walk
    * - P1
      - 30:26
      - reserved, written as 0
@@ -190,9 +192,9 @@ is free for a burst at S when ``busy_until <= S``. The lowest free lane is taken
 ``busy_until`` becomes ``S + N + 1``, ``BURST_COUNT`` increments, and a
 two-word descriptor is sent to the carrier. With no free lane the burst is
 dropped and ``COLLISION_COUNT`` increments. A burst whose entry has
-``contention`` set and whose start is earlier than the ``busy_until`` of any lane
-of its carrier is counted in ``COLLISION_COUNT`` as well, and is played if a
-lane is free.
+``contention`` set and whose start is earlier than the ``busy_until`` of at
+least one lane of its carrier is counted in ``COLLISION_COUNT`` as well, and is
+played if a lane is free.
 
 The store holds every burst between its walk and its assignment, which is at
 most ``1024 + WALK_LEAD - ASSIGN_LEAD`` = 1,120 cycles. The plan must therefore
@@ -321,6 +323,9 @@ A correction is one 64-bit word on ``corr_data``, taken in a cycle with
      - power change, s8 in gain steps
    * - 63:30
      - reserved, ignored
+
+A change whose valid bit is clear is ignored. A pending field reads back as any
+value while its valid bit is clear.
 
 A correction taken in a cycle in which ``SF_COUNT`` reads k gets the tag k+1.
 A pending change is due when its valid bit is set and its tag differs from
@@ -459,8 +464,9 @@ Combiner
 ``bem_combiner`` registers the four carrier sums, adds them, shifts the sum
 right by ``CTRL.SHIFT`` (0 to 3), saturates to 16 bits and drives the DAC port
 register: ``dac_i = sat16((sum_i0 + sum_i1 + sum_i2 + sum_i3) >>> SHIFT)``, and
-alike for Q. ``dac_valid`` is high in every cycle outside the sample reset, so
-the stream carries one sample per cycle, 1,000 samples per 1,000 cycles.
+alike for Q. ``dac_valid`` is high in every cycle outside the sample reset and
+the two cycles after its release, so the stream carries one sample per cycle,
+1,000 samples per 1,000 cycles.
 
 Release 1.1 adds two controls after the saturation, for DAC boards whose I and Q
 are wired crossed or whose upconverter inverts the spectrum. With ``i`` and
@@ -596,12 +602,14 @@ strobe to ``bem_regs``.
      - All sample-domain logic resets: lanes stop, queues and the sorted store
        empty, counters and registers take their reset values, local time
        restarts at zero. ``dac_*`` read zero, ``corr_ready`` is low. SRAM
-       contents are kept.
+       contents are kept. Pending changes are kept; one with tag 2 is folded
+       at the second walk after the reset, any other at the first.
      - An access waiting for the sample domain ends with ERROR. Every access
        while the sample domain is in reset ends with ERROR, within 6 fabric
        cycles of its address phase. A memory write that ends with ERROR this
-       way may have been performed before the reset arrived, so the word reads
-       old or new; a register write is undone by the reset itself.
+       way may have been performed before the reset arrived, so each lane's
+       copy of the word reads old or new; a register write is undone by the
+       reset itself.
    * - ``rst_fabric_n`` low
      - Keeps running. The sample half of the bridge resets once the
        synchronized fabric reset reaches it. An access that had crossed is
@@ -609,6 +617,8 @@ strobe to ``bem_regs``.
      - The AHB side resets, ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY.
    * - first access after ``rst_sample_n`` rises
      - Accesses are performed from the third sample cycle after the release.
+       ``dac_valid`` rises, and local time reads 0, in the first cycle in
+       which accesses are performed; ``corr_ready`` rises two cycles later.
      - An access in the first cycles after the release ends with ERROR and has
        no effect, or with OKAY and is performed exactly once. From 8 fabric
        cycles after the release every access is performed.
