@@ -1,5 +1,5 @@
 Idle power of the top: release 1.1 against release 1.2
-=====================================================
+======================================================
 
 The method is that of power-2 and release 1.1's ``make eco-verify``. ``make
 power-ratio`` reads each level's routed netlist with its parasitics at the

@@ -1,5 +1,5 @@
 Top layout of release 1.2: frozen pins, planned reset trees, spare cells
-=======================================================================
+========================================================================
 
 Release 1.2 lays the top out again from its own RTL, with the partition's
 release 1.0 views. Each run below is the whole top flow with four threads, about
