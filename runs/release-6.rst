@@ -127,4 +127,25 @@ hours 14 minutes, and its largest process held 4.6 GB. It took an hour longer
 than release 1.5's clean clone, mostly because the tops' faults check now runs
 19 faults and CI ran beside the first 40 minutes.
 
-Not run: ``signoff run --release`` for release 1.6.
+Release bars
+------------
+
+A second clean clone of b1a4e16, with the lock beside it, ran the same ``make
+signoff`` from 06:19 on 2026-12-25, with CI of f09da7d beside it for its first
+51 minutes. It ended with exit 0 after 5 hours 10 minutes with 4.6 GB at most,
+SIGNOFF PASS at the four levels (32, 33, 31 and 32 passed), and final DEFs with
+the same digests as above (5c64b3b2, dafb8351, f1eee240, 388a9be9). Then
+``signoff run signoff/NAME.toml --release -j 8``, one level at a time, each in
+its own ``--out`` folder:
+
+.. code-block:: text
+
+   SIGNOFF PASS bem_carrier: 32 passed; not applicable: rebuilt, levels      (38 min, 4.3 GB)
+
+It ran beside the last 37 minutes of ``make signoff`` (the strict antenna deck
+and the derivative's own checks), which is why it took twice the partition's
+sign-off time. ``bem_carrier_one_lane`` was stopped unfinished after 21
+minutes, at the session's time limit, with its first 26 checks passed (up to
+``ir``) and ``gatesim``, ``mutants``, ``faults``, ``goals`` and ``record`` not
+yet run: no verdict. ``--release`` was not run at ``darwen_bem`` or
+``darwen_bem_one_lane`` for release 1.6.

@@ -86,3 +86,4 @@ mends-1,2a423af,darwen_bem,final,0.085,0.0,0.074,0,0,576607,29582,"release 1.6 l
 mends-1,b1a4e16,darwen_bem,final,0.085,0.0,0.074,0,0,,,"diode ECO on net3228 (1 diode, 0 router violations, 0 antenna nets); slack unchanged; an earlier try on the wrong net (e232130) left the 8 markers"
 ci-20,b1a4e16,all,ci,,,,,,,,".ci/run on a fresh clone with an empty home: 102 passed, 0 failed, 40 min, 3.4 GB"
 release-6,b1a4e16,all,signoff,0.063,0.0,0.021,0,0,,,"clean clone make signoff: exit 0 in 194 min, 4.6 GB, SIGNOFF PASS at all four levels (32, 33, 31, 32 passed), own checks passed with bad cases failing; final DEFs 5c64b3b2, dafb8351, f1eee240, 388a9be9; --release not run"
+release-6-bars,b1a4e16,bem_carrier,release,,,,,,,,"second clean clone: make signoff exit 0 in 310 min, 4.6 GB, SIGNOFF PASS at all four levels, same final DEF digests; signoff --release PASS at bem_carrier (32 passed, 38 min, 4.3 GB); bem_carrier_one_lane stopped unfinished after 26 checks passed, no verdict; tops not run"
